@@ -44,6 +44,10 @@ if {$mode eq "shift"} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     # functional sign-off holds scan_en low, while the flow leaves it free so that hold repair covers the shift paths too
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Shift mode is signed off at its own 10 ns period, so the flow repairs
+    # only hold on scan_en. Setup at 1 ns would buffer every SE pin for nothing.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # port drivers and loads

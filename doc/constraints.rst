@@ -6,7 +6,7 @@ Every level is timed against ``core_clk`` at 1000 ps, and the top also against `
 Modes
 -----
 
-Sign-off reads the SDC once for each mode with ``SIGNOFF_MODE`` set. The flow reads it with ``SIGNOFF_MODE`` unset and gets the functional clocks with ``scan_en`` left free, so that the shift paths are timed at the functional period and receive hold repair along with everything else.
+Sign-off reads the SDC once for each mode with ``SIGNOFF_MODE`` set. The flow reads it with ``SIGNOFF_MODE`` unset and gets the functional clocks with ``scan_en`` left free, so that the shift paths receive hold repair along with everything else. Setup from ``scan_en`` is cut in the flow, because shift mode is signed off at its own 10 ns period and a 1 ns setup check on every ``SE`` pin would only add buffers.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Every other partition port has a top register or the west column at its far end.
 Exceptions
 ----------
 
-The SDCs hold no multicycle path, no false path within a clock, no clock group and no disabled arc. Every exception has its reason in a comment beside it.
+The SDCs hold no multicycle path, no clock group and no disabled arc. The only false path within a clock is the flow's setup cut on ``scan_en``, which sign-off never reads. Every exception has its reason in a comment beside it.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +232,9 @@ The SDCs hold no multicycle path, no false path within a clock, no clock group a
    * - ``set_case_analysis 1`` on ``scan_en``
      - every level, ``shift``
      - Every register takes its scan input.
+   * - ``set_false_path -setup`` from ``scan_en``
+     - every level, flow only
+     - Shift mode times ``scan_en`` at 10 ns in sign-off, and functional mode holds it at 0. Hold from ``scan_en`` stays timed.
    * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_rst_n`` and from ``fabric_rst_n``
      - top
      - Both resets are asserted asynchronously and reach only the first stage of their two-flop synchronizers. They have no input delay, and the bound keeps their routes short.

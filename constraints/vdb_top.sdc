@@ -48,6 +48,14 @@ if {$mode eq "shift"} {
     # Shift mode is signed off at its own 10 ns period, so the flow repairs
     # only hold on scan_en. Setup at 1 ns would buffer every SE pin for nothing.
     set_false_path -setup -from [get_ports scan_en]
+    # Chains cross the die, and their shift paths get the same 10 ns, so only
+    # their hold is repaired. The scan flops appear after the floorplan.
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+    set chain_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_*/scan_in*]]
+    if {[llength $chain_pins]} {
+        set_false_path -setup -to $chain_pins
+    }
 }
 
 # port drivers and loads
@@ -97,6 +105,10 @@ set_output_delay {*}$fabric -max 100 -add_delay [get_ports scan_out]
 set_output_delay {*}$fabric -min 0 -add_delay [get_ports scan_out]
 
 # resets
+# The input delays only make the resets' first stages timed endpoints, since
+# the maximum delays below replace them on every path.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 # core_rst_n is asserted asynchronously and reaches only the first stage of its synchronizer, so its route is bounded instead of timed
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # no hold check on an asynchronous input

@@ -76,8 +76,18 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 58.3%
      - 581.90 x 284.85
+   * - ``vdb_top``
+     - base
+     - detailed placement
+     - -22.9
+     - -24.7
+     - -6.1
+     - n/a
+     - n/a
+     - 59.5%
+     - 583.63 x 284.85
 
-The trackers were run on the RTL of commit 984e065. The top's own runs on these partitions had not finished when this table was written.
+The trackers were run on the RTL of commit 984e065, the line bank on 84851aa, and the top on ce13fe3 with those partitions' abstracts.
 
 Records:
 
@@ -88,5 +98,6 @@ Records:
 - ``tracker-base-first-outline.rst``: the base tracker on the 116.5 um outline
 - ``tracker-prefetch-stopped.rst``: the prefetch tracker on the 116.5 um outline, stopped in setup repair
 - ``top-first-rtl-placed.rst``: the top on its first RTL, without setup repair
+- ``top-base-placed.rst``: the top on the current RTL with setup repair, and the scan chain and reset constraints
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

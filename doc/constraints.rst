@@ -218,7 +218,7 @@ Every other partition port has a top register or the west column at its far end.
 Exceptions
 ----------
 
-The SDCs hold no multicycle path, no clock group and no disabled arc. The only false path within a clock is the flow's setup cut on ``scan_en``, which sign-off never reads. Every exception has its reason in a comment beside it.
+The SDCs hold no multicycle path, no clock group and no disabled arc. The only false paths within a clock are the flow's setup cuts on the scan paths, which sign-off never reads. Every exception has its reason in a comment beside it.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +235,12 @@ The SDCs hold no multicycle path, no clock group and no disabled arc. The only f
    * - ``set_false_path -setup`` from ``scan_en``
      - every level, flow only
      - Shift mode times ``scan_en`` at 10 ns in sign-off, and functional mode holds it at 0. Hold from ``scan_en`` stays timed.
+   * - ``set_false_path -setup`` from ``scan_in``, to ``scan_out``, to every ``SI`` pin and to the partitions' ``scan_in`` pins
+     - top, flow only
+     - The top's chains run up to 750 um across the strip. Their shift paths are timed at 10 ns in sign-off, and functional mode never selects them. Hold stays timed.
+   * - ``set_input_delay 0`` on ``core_rst_n`` (core_clk) and ``fabric_rst_n`` (fabric_clk)
+     - top
+     - Makes the first stage of each reset synchronizer a timed endpoint. The maximum delay below replaces it on every path.
    * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``core_rst_n`` and from ``fabric_rst_n``
      - top
      - Both resets are asserted asynchronously and reach only the first stage of their two-flop synchronizers. They have no input delay, and the bound keeps their routes short.

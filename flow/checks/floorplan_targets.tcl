@@ -254,14 +254,26 @@ if {$level eq "vdb_top"} {
 }
 
 # scan chains, traced from each scan_in port through SI and QN
+# A tree balanced against the partitions' insertion delays can hold long
+# delay chains, so every net on a traced path remembers its clock port.
+set clock_ports [dict create]
 proc clock_port {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    set path {}
+    set found ""
+    for {set depth 0} {$depth < 4096} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-            return ""
+            break
         }
-        foreach port [$net getBTerms] {
-            return [$port getName]
+        if {[dict exists $::clock_ports [$net getId]]} {
+            set found [dict get $::clock_ports [$net getId]]
+            break
+        }
+        lappend path [$net getId]
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            set found [[lindex $ports 0] getName]
+            break
         }
         set driver ""
         foreach candidate [$net getITerms] {
@@ -270,20 +282,22 @@ proc clock_port {iterm} {
             }
         }
         if {$driver eq ""} {
-            return ""
+            break
         }
         set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
             set iterm [$inst findITerm CLK]
         } else {
             set iterm [$inst findITerm A]
             if {$iterm eq "NULL"} {
-                return ""
+                break
             }
         }
     }
-    return ""
+    foreach id $path {
+        dict set ::clock_ports $id $found
+    }
+    return $found
 }
 
 proc next_scan_flop {net} {

@@ -230,6 +230,7 @@ module vdb_top_pass_issue
     logic                  prefetch_slot_1;
     logic                  unswap;
     logic [LINE_WIDTH-1:0] prefetch_lookup;
+    logic [STREAM_WIDTH-1:0] prefetch_lookup_stream;
 
     if (PREFETCH) begin : prefetch_slot
         logic                take;
@@ -254,6 +255,7 @@ module vdb_top_pass_issue
         assign prefetch_slot_0 = take & ~has_a & ~prefetch_line[0];
         assign prefetch_slot_1 = take & (has_a ? ~duplicate : prefetch_line[0]);
         assign prefetch_lookup = prefetch_line;
+        assign prefetch_lookup_stream = prefetch_stream;
 
         // a one-line pass has no second line, so its swap is undone without waiting for take
         assign unswap = odd & prefetch_valid & ~lookup_block & ~duplicate;
@@ -263,6 +265,7 @@ module vdb_top_pass_issue
         assign prefetch_slot_1 = 1'b0;
         assign unswap = 1'b0;
         assign prefetch_lookup = '0;
+        assign prefetch_lookup_stream = '0;
     end
 
     // lookups to the banks
@@ -427,7 +430,7 @@ module vdb_top_pass_issue
     logic [STREAM_WIDTH-1:0] stream_next;
 
     assign pass_elements = {ELEMENTS{lane_issue}} & (on_a | on_b);
-    assign stream_next = has_a ? selected_stream : prefetch_stream;
+    assign stream_next = has_a ? selected_stream : prefetch_lookup_stream;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin

@@ -132,3 +132,8 @@ output_ns = [0.0, 0.45]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[coverage.exclude]]
+module = "vdb_miss_tracker"
+text = ["else if (!fill_expired)"]
+reason = "a fill that has waited out its patience is written in that cycle (fill_write_now), so its wait count is never held at the limit"

@@ -64,3 +64,37 @@ name = "h*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+[[coverage.exclude]]
+module = "vdb_miss_tracker"
+text = ["else if (!fill_expired)"]
+reason = "a fill that has waited out its patience is written in that cycle (fill_write_now), so its wait count is never held at the limit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["access_request", "access_acknowledge", "access_enabled"]
+reason = "register access handshake: the request into core_clk, the acknowledge and the core's reset state back into fabric_clk, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_synchronizer.first_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["fabric_reset_synchronizer.first_stage"]
+modes = ["func"]
+reason = "fabric reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_address", "access_write", "access_data"]
+reason = "held in fabric_clk registers from the request's rise until the acknowledge returns; core_clk uses them only in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_read_data"]
+reason = "held in core_clk registers from the acknowledge's rise until the request falls; fabric_clk takes them only after the synchronized acknowledge rises"

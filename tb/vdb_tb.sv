@@ -122,6 +122,12 @@ module vdb_tb;
   logic [99:0] scan_in = '0;
   logic [99:0] scan_out;
 
+  // Functional runs must hold scan_en at 0, because the flow cuts setup paths from scan_en on that
+  // condition and times shift mode at 10 ns.
+  always @(posedge core_clk or posedge fabric_clk or scan_en)
+    assert (scan_en === 1'b0)
+    else fail("scan_en left 0 in a functional run");
+
   // one subordinate on the bus
   assign hready = hreadyout;
 
@@ -339,6 +345,9 @@ module vdb_tb;
   logic [63:0] shadow [logic [36:0]];
   logic [63:0] backing [logic [36:0]];
   bit          stored_elements [logic [36:0]];
+  // values stored since the last writeback that carried them, per element
+  typedef logic [63:0] value_queue_t [$];
+  value_queue_t unwritten_stores [logic [36:0]];
 
   function automatic logic [63:0] initial_value(input logic [36:0] element);
     logic [63:0] x;
@@ -364,14 +373,19 @@ module vdb_tb;
     return {line, 3'(column), 3'b000};
   endfunction
 
-  // fresh address space, aligned to 64 KB so that line offsets are sets
-  logic [33:0] next_region = 34'h0_0400_0000;
+  // Fresh address space in regions of 8,192 lines, so that line offsets are sets. Region numbers are
+  // scattered over the 21 high line bits, so that every address bit is used at both values.
+  localparam int REGION_LINES = 8192;
+  localparam logic [20:0] REGION_STEP = 21'h0B_5A93;
+  logic [20:0] region_count = 21'd1;
 
   function automatic logic [33:0] fresh_lines(input int lines);
-    logic [33:0] base;
-    base = next_region;
-    next_region = next_region + 34'(((lines + 1023) / 1024) * 1024);
-    return base;
+    logic [20:0] region;
+    if (lines > REGION_LINES)
+      $error("bench asked for %0d lines, more than a region", lines);
+    region = region_count * REGION_STEP;
+    region_count++;
+    return {region, 13'd0};
   endfunction
 
   // reset tracking, core side
@@ -503,6 +517,7 @@ module vdb_tb;
     clear_lane_state();
     clear_network_state();
     shadow = backing;
+    unwritten_stores.delete();
   endtask
 
   initial begin
@@ -601,6 +616,9 @@ module vdb_tb;
         if (group.store[i]) begin
           shadow[element] = group.data[i];
           stored_elements[element] = 1;
+          unwritten_stores[element].push_back(group.data[i]);
+          if (trace)
+            $display("[%0d] store address %h data %h", core_edge, {element, 3'b000}, group.data[i]);
         end else begin
           int tag;
           tag = group.tag[i];
@@ -676,6 +694,26 @@ module vdb_tb;
     lane_req_tag <= current_group.tag;
   endtask
 
+  // A writeback must carry only stored elements, each with a value stored since the last writeback of
+  // it. That store and every earlier one are then written.
+  task automatic check_written_store(input logic [36:0] element, input logic [63:0] value);
+    int found;
+    found = -1;
+    if (unwritten_stores.exists(element))
+      foreach (unwritten_stores[element][k])
+        if (found < 0 && unwritten_stores[element][k] == value)
+          found = k;
+    if (found < 0) begin
+      fail($sformatf("writeback of element %h with value %h, which no store since its last writeback has",
+                     {element, 3'b000}, value));
+    end else begin
+      for (int k = 0; k <= found; k++)
+        void'(unwritten_stores[element].pop_front());
+      if (unwritten_stores[element].size() == 0)
+        unwritten_stores.delete(element);
+    end
+  endtask
+
   // memory network model
   task automatic memory_edge();
     bit silent;
@@ -732,6 +770,7 @@ module vdb_tb;
         if (mem_wb_mask[column]) begin
           if ($isunknown(mem_wb_data[64*column +: 64]))
             fail($sformatf("unknown data in column %0d of a writeback", column));
+          check_written_store({line, 3'(column)}, mem_wb_data[64*column +: 64]);
           backing[{line, 3'(column)}] = mem_wb_data[64*column +: 64];
         end
       end
@@ -1516,6 +1555,38 @@ module vdb_tb;
     end
     drain();
 
+    // The overflow table filled to one free row or to three, with the fill held, then a group that needs
+    // one overflow row more than are free. The load without a row must wait for the fill.
+    base = fresh_lines(64);
+    for (int variant = 0; variant < 4; variant++) begin
+      int          columns [4][4] = '{'{0, 0, 1, 2}, '{0, 1, 0, 2}, '{0, 1, 2, 0}, '{0, 0, 0, 0}};
+      logic [33:0] line;
+      int          free_rows;
+      int          id;
+      int          unanswered;
+      line = base + 34'(variant);
+      free_rows = variant == 3 ? 3 : 1;
+      unanswered = outstanding_loads;
+      fill_release_edge = NEVER;
+      send_load(3, at(line, 0));
+      wait_request(line, id);
+      for (int k = 0; k < 3; k++)
+        push_stride(3, at(line, 0), 0, 4, 0);
+      push_stride(3, at(line, 0), 0, 4 - free_rows, 0);
+      wait_accepted(groups_accepted + 4);
+      cycles(12);
+      start_group(3);
+      for (int i = 0; i < 4; i++)
+        add_load(i, at(line, columns[variant][i]));
+      send_group();
+      cycles(40);
+      fill_release_edge = core_edge;
+      wait_answers(400, unanswered,
+                   $sformatf("overflow table with %0d free rows, case %0d", free_rows, variant));
+    end
+    fill_release_edge = 0;
+    drain();
+
     // b[i] = a[i] + a[i+1]
     base = fresh_lines(256);
     second = fresh_lines(256);
@@ -2094,13 +2165,14 @@ module vdb_tb;
     // go out and the others wait, and every identifier that is not outstanding gets a stray fill. Then all
     // but one waiting request go out, and the remaining identifiers get stray fills again, the ones below
     // the entry count last and behind three fills with eight waiting loads each, so that they wait in the
-    // fill buffer. The last request credit follows the last stray fill after 0, 2 or 4 cycles.
+    // fill buffer. The last request credit follows the last stray fill after 0, 2, 4 or 6 cycles.
     gaps = "";
     closest = 1000;
     strays = unknown_fills_delivered;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       longint round_start;
       longint accepted;
+      int     padding;
       round_start = core_edge;
       base = fresh_lines(1024);
       request_credit_hold = 1;
@@ -2132,6 +2204,15 @@ module vdb_tb;
         if (!id_outstanding[stray])
           unknown_fills.push_back(stray);
       wait_strays(400);
+
+      // Stray fills pad the count of fills taken, so that the last stray fill of the round is taken as
+      // the count reaches a different value modulo 4 in each round, one for each fill place.
+      padding = int'((longint'(round) - fills_delivered - unknown_fills_delivered - 3) % 4);
+      if (padding < 0)
+        padding += 4;
+      for (int k = 0; k < padding; k++)
+        unknown_fills.push_back(63);
+      wait_strays(100);
 
       for (int k = 0; k < 3 && k < fill_order.size(); k++)
         fill_release_ids.push_back(fill_order[k]);
@@ -2377,6 +2458,34 @@ module vdb_tb;
     end
     background_on = 0;
     drain();
+
+    // An AHB write to QUOTA[4] with a core reset falling from 5 fabric cycles before its start to 3
+    // after it. The write is answered OKAY or ERROR, and the quota is at its reset value afterwards.
+    for (int offset = -5; offset <= 3; offset++) begin
+      logic [31:0] unused;
+      bit          error;
+      bit          aborted;
+      fork
+        begin
+          if (offset < 0)
+            fabric_cycles(-offset);
+          ahb_access(1, quota_address(4), 32'h3C, 3'd2, unused, error, aborted);
+          if (aborted)
+            fail($sformatf("AHB write %0d fabric cycles before a core reset was not answered", offset));
+        end
+        begin
+          if (offset > 0)
+            fabric_cycles(offset);
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          cycles(40);
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      cycles(QUIET_EDGES + 4);
+      expect_register(quota_address(4), QUOTA_RESET);
+    end
     flush_and_read_back();
   endtask
 
@@ -2594,6 +2703,20 @@ module vdb_tb;
     ahb_write(quota_address(3), 32'd5);
     expect_register(status_address(3), 5 | OVER_QUOTA);
     ahb_write(quota_address(3), QUOTA_RESET);
+
+    // released flag of every stream
+    base = fresh_lines(1024);
+    for (int stream = 0; stream < 8; stream++) begin
+      release_stream(stream);
+      for (int other = 0; other < 8; other++)
+        expect_register(status_address(other), other <= stream ? RELEASED : 0, RELEASED);
+    end
+    for (int stream = 0; stream < 8; stream++) begin
+      send_load(stream, at(base + 34'(stream), 0));
+      settle();
+      for (int other = 0; other < 8; other++)
+        expect_register(status_address(other), other <= stream ? 0 : RELEASED, RELEASED);
+    end
 
     // writebacks counted
     clear_counters();

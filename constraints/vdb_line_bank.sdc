@@ -55,12 +55,12 @@ set core [at_mean_arrival core_clk]
 
 # lookup from the top's G logic
 set lookup [get_ports {lookup_valid lookup_line}]
-set_input_delay {*}$core -max 760 $lookup
+set_input_delay {*}$core -max 680 $lookup
 set_input_delay {*}$core -min 0 $lookup
 
 # commands from the tracker's registers
 set commands [get_ports {tag_write_* element_valid element_write element_bank element_set element_column fill_write_* victim_read_* allocate_*}]
-set_input_delay {*}$core -max 600 $commands
+set_input_delay {*}$core -max 510 $commands
 set_input_delay {*}$core -min 0 $commands
 
 # store data and bank number from the top
@@ -79,7 +79,7 @@ set_input_delay {*}$core -min 0 $west_inputs
 
 # lookup results to the tracker's input registers
 set results [get_ports lookup_* -filter "direction == output"]
-set_output_delay {*}$core -max 530 $results
+set_output_delay {*}$core -max 450 $results
 set_output_delay {*}$core -min 0 $results
 
 # read slots to the top's response registers

@@ -142,7 +142,7 @@ Delays are rounded to the nearest 5 ps. When the placed top shows other distance
 Unregistered boundary paths
 ---------------------------
 
-Each of the three paths that are registered on one side only has 650 ps from the launching clock pin to the capturing pin, setup included. Of the rest of the cycle, 30 ps is the setup uncertainty and 320 ps is kept for the skew between the separately built clock trees of the levels and for routes longer than those assumed. A partition's delay on such a port is 970 ps less its own share, so that after its own 30 ps of uncertainty the partition has exactly its share.
+Each of the three paths that are registered on one side only has 730 to 740 ps from the launching clock pin to the capturing pin, setup included. Of the rest of the cycle, 30 ps is the setup uncertainty and 230 to 240 ps is kept for the skew between the separately built clock trees of the levels and for routes longer than those assumed. The first plan kept 320 ps there and gave each path 650 ps. The placed line bank then missed its three shares by 80 to 90 ps, in the decode and in the wires to the SRAM pins and back to the north edge, so those shares were raised out of the kept time. A partition's delay on such a port is 970 ps less its own share, so that after its own 30 ps of uncertainty the partition has exactly its share.
 
 .. list-table::
    :header-rows: 1
@@ -155,22 +155,22 @@ Each of the three paths that are registered on one side only has 650 ps from the
    * - Lookup
      - top 440 (register 70, G 210, wire 160)
      - in the top's share
-     - bank 210 (address select and route 160, SRAM setup 50)
-     - bank ``lookup_valid``, ``lookup_line`` input 760
+     - bank 290 (address select and route 240, SRAM setup 50)
+     - bank ``lookup_valid``, ``lookup_line`` input 680
    * - Lookup result
-     - bank 440 (tag SRAM 240, compare and qualify 160, route 40)
+     - bank 520 (tag SRAM 240, compare and qualify 200, route 80)
      - 130
      - tracker 80 (route 50, setup 30)
-     - bank ``lookup_*`` outputs 530, tracker ``bank*_lookup_*`` input 890
+     - bank ``lookup_*`` outputs 450, tracker ``bank*_lookup_*`` input 890
    * - Steering
      - tracker 120 (register 70, route 50)
      - 160
-     - bank 370 (decode and select 160, route to the farthest column SRAM 160, SRAM setup 50)
-     - tracker commands output 850, bank commands input 600
+     - bank 460 (decode and select 200, route to the farthest column SRAM 210, SRAM setup 50)
+     - tracker commands output 850, bank commands input 510
 
 The tracker also takes ``lookup_valid`` and ``prefetch_taken`` from G, over 60 um instead of 245. The top's part is then 320 ps (register 70, G 210, wire 40), and the tracker's input delay is 640, which leaves it 330 ps. The tag writes (``tag_write_*``) leave tracker registers for the banks as well and take the steering shares.
 
-G also reads tracker outputs in the cycle in which they change: the pass results (``result_*``), ``lookup_block`` and the prefetch queue head (``prefetch_valid``, ``prefetch_line``, ``prefetch_stream``). That path runs from a tracker register through G to a bank and has the whole cycle. The tracker gets 120 ps, as for its commands (output delay 850), and the bank its lookup share of 210, which leaves the top 640 ps for the two routes, the replay select and G.
+G also reads tracker outputs in the cycle in which they change: the pass results (``result_*``), ``lookup_block`` and the prefetch queue head (``prefetch_valid``, ``prefetch_line``, ``prefetch_stream``). That path runs from a tracker register through G to a bank and has the whole cycle. The tracker gets 120 ps, as for its commands (output delay 850), and the bank its lookup share of 290, which leaves the top 560 ps for the two routes, the replay select and G.
 
 Registered partition ports
 --------------------------

@@ -60,7 +60,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - 10
      - With registers on both sides of every boundary, a hit reaches the lane at edge 9, over the bound of 8.
      - serious
-     - T results are registered at the tracker's inputs and the tracker's results drive the column SRAMs through the bank's steering, so a hit reaches the lane at edge 7. The three unregistered paths have budgets of 650 ps.
+     - T results are registered at the tracker's inputs and the tracker's results drive the column SRAMs through the bank's steering, so a hit reaches the lane at edge 7. The three unregistered paths have budgets of 730 to 740 ps.
      - hit-latency check on every hit of known lines (``test=workload``, ``test=hits_merges``), placed timing of the three paths (runs/)
    * - 11
      - The top's own logic came to about 19,000 cells against 11,000.

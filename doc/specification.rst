@@ -72,7 +72,7 @@ Cycle ``n`` lies between edge ``n`` and edge ``n+1`` of ``core_clk``. A group ac
    * - S
      - 3
      - banks
-     - Element, fill and victim steering into the column SRAMs, which sample at edge 4. Per-line state is written at edge 4.
+     - Element, fill and victim steering into the column SRAMs, which sample at edge 4. Per-line state is written at edge 4 as seen at the ports (see below).
    * - R
      - 4, 5
      - banks, top
@@ -80,7 +80,7 @@ Cycle ``n`` lies between edge ``n`` and edge ``n+1`` of ``core_clk``. A group ac
 
 A hit reaches the lane at edge 7. A group with three or four distinct lines is looked up in two passes, so its second pair of lines is answered one cycle later.
 
-Three boundary paths are registered on one side only. Each has a budget of 650 ps at the slow corner, shared between the partitions as in the constraints.
+Three boundary paths are registered on one side only. Each has a budget of 730 to 740 ps at the slow corner, shared between the partitions as in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,7 @@ The top's ports are in the interface document. Its scan ports are the chains of 
 Memories
 --------
 
-Each line bank holds eight ``fakeram_256x64``, one per element column, and two ``fakeram7_256x32`` holding copies of the 26-bit tags. The per-line state is in flops (valid, pending, stream and an 8-bit dirty mask). Every SRAM, clock gate and synchronizer is instantiated through a wrapper (``vdb_sram_column``, ``vdb_sram_tag``, ``vdb_clock_gate``, ``vdb_synchronizer``). Clock gates are ``ICGx1`` cells with the test enable on ``scan_en``. The SRAM views are typical only, so every figure that depends on them is an estimate, and timing derates them by 10%.
+Each line bank holds eight ``fakeram_256x64``, one per element column, and two ``fakeram7_256x32`` holding copies of the 26-bit tags. The per-line state is in flops (valid, pending, stream, an 8-bit dirty mask and a registered OR of that mask). The bank captures its allocate, fill and store commands in registers at edge 4 and writes them into the state flops at edge 5, because the state flops spread over the whole bank and a direct write missed the steering budget. A lookup compares its set with the captured commands and returns the state's next value, so every port sees the state written at edge 4. The victim's dirty mask is read from the state flops in the cycle after the victim command and leaves the bank at edge 5 as before. Every SRAM, clock gate and synchronizer is instantiated through a wrapper (``vdb_sram_column``, ``vdb_sram_tag``, ``vdb_clock_gate``, ``vdb_synchronizer``). Clock gates are ``ICGx1`` cells with the test enable on ``scan_en``. The SRAM views are typical only, so every figure that depends on them is an estimate, and timing derates them by 10%.
 
 Resets and clocks
 -----------------

@@ -3,7 +3,6 @@ module vdb_bank_line_state
 (
     input  logic                              core_clk,
     input  logic                              core_rst_n,
-    input  logic                              scan_en,
 
     input  logic [LOOKUPS-1:0]                lookup_enable,
     input  logic [LOOKUPS*SET_WIDTH-1:0]      lookup_set,
@@ -36,6 +35,38 @@ module vdb_bank_line_state
     logic [COLUMNS-1:0][SETS-1:0]      line_dirty;
     logic [SETS-1:0]                   line_dirty_any;
 
+    // Commands are registered at edge 4 and written into the state at edge 5, to keep the port
+    // paths off the state flops. A read in between sees the registered command through a set
+    // compare, so the state behaves as if written at edge 4.
+    logic [LOOKUPS-1:0]               registered_allocate;
+    logic [LOOKUPS*SET_WIDTH-1:0]     registered_allocate_set;
+    logic [LOOKUPS*STREAM_WIDTH-1:0]  registered_allocate_stream;
+    logic                             registered_fill;
+    logic [SET_WIDTH-1:0]             registered_fill_set;
+    logic [ELEMENTS-1:0]              registered_store;
+    logic [ELEMENTS*SET_WIDTH-1:0]    registered_store_set;
+    logic [ELEMENTS*COLUMN_WIDTH-1:0] registered_store_column;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            registered_allocate <= '0;
+            registered_fill <= 1'b0;
+            registered_store <= '0;
+        end else begin
+            registered_allocate <= allocate_enable;
+            registered_fill <= fill_enable;
+            registered_store <= store_enable;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        registered_allocate_set <= allocate_set;
+        registered_allocate_stream <= allocate_stream;
+        registered_fill_set <= fill_set;
+        registered_store_set <= store_set;
+        registered_store_column <= store_column;
+    end
+
     // write predecoders
     logic [LOOKUPS-1:0][SET_HALF_VALUES-1:0]  allocate_high;
     logic [LOOKUPS-1:0][SET_HALF_VALUES-1:0]  allocate_low;
@@ -48,16 +79,16 @@ module vdb_bank_line_state
 
     for (genvar index = 0; index < LOOKUPS; index++) begin : allocate_decoders
         vdb_bank_set_decoder decoder (
-            .enable      (allocate_enable[index]),
-            .set         (allocate_set[index*SET_WIDTH +: SET_WIDTH]),
+            .enable      (registered_allocate[index]),
+            .set         (registered_allocate_set[index*SET_WIDTH +: SET_WIDTH]),
             .high_select (allocate_high[index]),
             .low_select  (allocate_low[index])
         );
     end
 
     vdb_bank_set_decoder fill_decoder (
-        .enable      (fill_enable),
-        .set         (fill_set),
+        .enable      (registered_fill),
+        .set         (registered_fill_set),
         .high_select (fill_high),
         .low_select  (fill_low)
     );
@@ -68,13 +99,13 @@ module vdb_bank_line_state
         logic [SET_HALF_VALUES-1:0] low;
 
         vdb_bank_set_decoder decoder (
-            .enable      (store_enable[slot]),
-            .set         (store_set[slot*SET_WIDTH +: SET_WIDTH]),
+            .enable      (registered_store[slot]),
+            .set         (registered_store_set[slot*SET_WIDTH +: SET_WIDTH]),
             .high_select (element_high[slot]),
             .low_select  (low)
         );
 
-        assign element_low[slot] = {SET_HALF_VALUES{store_enable[slot]}} & low;
+        assign element_low[slot] = {SET_HALF_VALUES{registered_store[slot]}} & low;
     end
 
     // each column takes the predecode of the one slot that stores into it
@@ -83,7 +114,7 @@ module vdb_bank_line_state
             store_high[column] = '0;
             store_low[column] = '0;
             for (int slot = 0; slot < ELEMENTS; slot++) begin
-                if (store_column[slot*COLUMN_WIDTH +: COLUMN_WIDTH] == COLUMN_WIDTH'(column)) begin
+                if (registered_store_column[slot*COLUMN_WIDTH +: COLUMN_WIDTH] == COLUMN_WIDTH'(column)) begin
                     store_high[column] = store_high[column] | element_high[slot];
                     store_low[column] = store_low[column] | element_low[slot];
                 end
@@ -125,11 +156,15 @@ module vdb_bank_line_state
     end
 
     // stream
+    // reset to zero, so that a line never allocated reads stream 0 without the occupied mask
     always_ff @(posedge core_clk) begin
         for (int bit_index = 0; bit_index < STREAM_WIDTH; bit_index++) begin
-            line_stream[bit_index] <= (allocate_select[0] & {SETS{allocate_stream[bit_index]}})
-                                    | (allocate_select[1] & ~allocate_select[0] & {SETS{allocate_stream[STREAM_WIDTH+bit_index]}})
-                                    | (line_stream[bit_index] & ~allocate_line);
+            if (!core_rst_n)
+                line_stream[bit_index] <= '0;
+            else
+                line_stream[bit_index] <= (allocate_select[0] & {SETS{registered_allocate_stream[bit_index]}})
+                                        | (allocate_select[1] & ~allocate_select[0] & {SETS{registered_allocate_stream[STREAM_WIDTH+bit_index]}})
+                                        | (line_stream[bit_index] & ~allocate_line);
         end
     end
 
@@ -144,10 +179,24 @@ module vdb_bank_line_state
         end
     end
 
-    always_comb begin
-        line_dirty_any = '0;
-        for (int column = 0; column < COLUMNS; column++)
-            line_dirty_any = line_dirty_any | line_dirty[column];
+    // the or of the mask has a register of its own, to keep an 8-input or off the lookup read
+    logic [SETS-1:0] store_any_line;
+
+    for (genvar line = 0; line < SETS; line++) begin : store_any
+        logic [ELEMENTS-1:0] slot_line;
+
+        for (genvar slot = 0; slot < ELEMENTS; slot++) begin : slots
+            assign slot_line[slot] = element_high[slot][line / SET_HALF_VALUES] & element_low[slot][line % SET_HALF_VALUES];
+        end
+
+        assign store_any_line[line] = |slot_line;
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n)
+            line_dirty_any <= '0;
+        else
+            line_dirty_any <= store_any_line | (line_dirty_any & ~allocate_line);
     end
 
     // lookup reads
@@ -186,66 +235,92 @@ module vdb_bank_line_state
             end
         end
 
+        logic                    active;
+        logic [SET_WIDTH-1:0]    set_registered;
+        logic [LOOKUPS-1:0]      allocate_match;
+        logic                    fill_match;
+        logic [ELEMENTS-1:0]     store_match;
+        logic                    allocate_hit;
+        logic                    store_hit;
+        logic                    read_valid;
+        logic                    read_occupied;
+        logic                    read_dirty;
+        logic [STREAM_WIDTH-1:0] read_stream;
+
         // an idle lookup leaves the groups zero, so its reads are zero
         always_ff @(posedge core_clk) begin
-            if (!core_rst_n)
+            if (!core_rst_n) begin
                 group <= '0;
-            else
+                active <= 1'b0;
+            end else begin
                 group <= group_next;
+                active <= lookup_enable[index];
+            end
         end
 
         always_ff @(posedge core_clk) begin
             line <= line_next;
+            set_registered <= set;
         end
 
-        assign lookup_valid[index] = read_line(line_valid, group, line);
-        assign lookup_occupied[index] = read_line(line_occupied, group, line);
-        assign lookup_dirty[index] = read_line(line_dirty_any, group, line);
+        // registered commands at this set
+        for (genvar command = 0; command < LOOKUPS; command++) begin : allocate_matches
+            assign allocate_match[command] = active & registered_allocate[command] & (registered_allocate_set[command*SET_WIDTH +: SET_WIDTH] == set_registered);
+        end
+
+        for (genvar slot = 0; slot < ELEMENTS; slot++) begin : store_matches
+            assign store_match[slot] = active & registered_store[slot] & (registered_store_set[slot*SET_WIDTH +: SET_WIDTH] == set_registered);
+        end
+
+        assign fill_match = active & registered_fill & (registered_fill_set == set_registered);
+        assign allocate_hit = |allocate_match;
+        assign store_hit = |store_match;
+
+        assign read_valid = read_line(line_valid, group, line);
+        assign read_occupied = read_line(line_occupied, group, line);
+        assign read_dirty = read_line(line_dirty_any, group, line);
 
         for (genvar bit_index = 0; bit_index < STREAM_WIDTH; bit_index++) begin : stream_bits
-            assign lookup_stream[index*STREAM_WIDTH+bit_index] = read_line(line_stream[bit_index], group, line);
+            assign read_stream[bit_index] = read_line(line_stream[bit_index], group, line);
         end
+
+        // same results as the next state of the line
+        assign lookup_valid[index] = ~allocate_hit & (fill_match | read_valid);
+        assign lookup_occupied[index] = allocate_hit | fill_match | read_occupied;
+        assign lookup_dirty[index] = store_hit | (~allocate_hit & read_dirty);
+        assign lookup_stream[index*STREAM_WIDTH +: STREAM_WIDTH] =
+            allocate_match[0] ? registered_allocate_stream[0 +: STREAM_WIDTH] :
+            allocate_match[1] ? registered_allocate_stream[STREAM_WIDTH +: STREAM_WIDTH] :
+            read_stream;
     end
 
     // victim dirty mask
-    // The dirty mask must be taken before the write at the same edge, which clears it for the
-    // allocation that usually replaces the victim. The full 256-way read does not fit behind the
-    // late set, so the high half selects 16 candidate masks at the edge and the registered low
-    // half picks one of them in the next cycle.
-    logic [SET_HALF_VALUES-1:0]              victim_high;
-    logic [SET_HALF_VALUES-1:0][COLUMNS-1:0] candidate_next;
-    logic [SET_HALF_VALUES-1:0][COLUMNS-1:0] candidate;
-    logic [SET_HALF_WIDTH-1:0]               candidate_index;
-    logic                                    candidate_clock;
+    // The registered set reads the state in the cycle after the victim command, when the state
+    // holds the writes up to edge 3 and the write of edge 4 still waits in the command registers.
+    logic [SET_WIDTH-1:0]       victim_set_registered;
+    logic [SET_HALF_VALUES-1:0] victim_high;
+    logic [SET_HALF_VALUES-1:0] victim_low;
 
-    for (genvar high = 0; high < SET_HALF_VALUES; high++) begin : victim_halves
-        assign victim_high[high] = victim_set[SET_WIDTH-1:SET_HALF_WIDTH] == SET_HALF_WIDTH'(high);
+    always_ff @(posedge core_clk) begin
+        if (victim_enable)
+            victim_set_registered <= victim_set;
     end
 
-    for (genvar low = 0; low < SET_HALF_VALUES; low++) begin : candidates
-        for (genvar column = 0; column < COLUMNS; column++) begin : columns
-            logic [SET_HALF_VALUES-1:0] dirty;
-
-            for (genvar high = 0; high < SET_HALF_VALUES; high++) begin : lines
-                assign dirty[high] = line_dirty[column][high*SET_HALF_VALUES+low];
-            end
-
-            assign candidate_next[low][column] = |(victim_high & dirty);
-        end
-    end
-
-    vdb_clock_gate candidate_gate (
-        .clock       (core_clk),
-        .enable      (victim_enable),
-        .test_enable (scan_en),
-        .gated_clock (candidate_clock)
+    vdb_bank_set_decoder victim_decoder (
+        .enable      (1'b1),
+        .set         (victim_set_registered),
+        .high_select (victim_high),
+        .low_select  (victim_low)
     );
 
-    always_ff @(posedge candidate_clock) begin
-        candidate <= candidate_next;
-        candidate_index <= victim_set[SET_HALF_WIDTH-1:0];
-    end
+    for (genvar column = 0; column < COLUMNS; column++) begin : victim_reads
+        logic [SET_HALF_VALUES-1:0] high_hits;
 
-    assign victim_dirty = candidate[candidate_index];
+        for (genvar high = 0; high < SET_HALF_VALUES; high++) begin : halves
+            assign high_hits[high] = victim_high[high] & |(line_dirty[column][high*SET_HALF_VALUES +: SET_HALF_VALUES] & victim_low);
+        end
+
+        assign victim_dirty[column] = |high_hits;
+    end
 
 endmodule

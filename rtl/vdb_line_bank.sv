@@ -84,7 +84,6 @@ module vdb_line_bank
     vdb_bank_line_state line_state (
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
-        .scan_en         (scan_en),
         .lookup_enable   (lookup_valid),
         .lookup_set      (lookup_set),
         .lookup_valid    (state_valid),
@@ -126,15 +125,15 @@ module vdb_line_bank
             .read_data  (stored)
         );
 
-        // the state reads are zero without a lookup, and the stream and tag of an empty way are zeroed
-        // to keep unwritten contents off the outputs
+        // the state reads are zero without a lookup, and the tag of an empty way is zeroed to keep
+        // unwritten contents off the outputs
         assign match = stored[TAG_WIDTH-1:0] == lookup_tag[index];
 
         assign lookup_hit[index] = state_valid[index] & match;
         assign lookup_state_valid[index] = state_valid[index];
         assign lookup_state_pending[index] = state_occupied[index] & ~state_valid[index];
         assign lookup_state_dirty[index] = state_dirty[index];
-        assign lookup_state_stream[index*STREAM_WIDTH +: STREAM_WIDTH] = {STREAM_WIDTH{state_occupied[index]}} & state_stream[index*STREAM_WIDTH +: STREAM_WIDTH];
+        assign lookup_state_stream[index*STREAM_WIDTH +: STREAM_WIDTH] = state_stream[index*STREAM_WIDTH +: STREAM_WIDTH];
         assign lookup_state_tag[index*TAG_WIDTH +: TAG_WIDTH] = {TAG_WIDTH{state_occupied[index]}} & stored[TAG_WIDTH-1:0];
     end
 

@@ -28,8 +28,8 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [[timing.port]]
 name = "lookup_*"
-input_ns = [0.0, 0.76]
-output_ns = [0.0, 0.53]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "element_data*"
@@ -37,7 +37,7 @@ input_ns = [0.0, 0.26]
 
 [[timing.port]]
 name = "element_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = "fill_data*"
@@ -45,20 +45,20 @@ input_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = "victim_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.51]
 output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = "allocate_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = "tag_write_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = "bank_id*"

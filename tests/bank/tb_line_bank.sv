@@ -205,6 +205,7 @@ module tb_line_bank;
                 model_valid[line] = 1'b0;
                 model_pending[line] = 1'b0;
                 model_dirty[line] = '0;
+                model_stream[line] = '0;
             end
         end
 
@@ -226,8 +227,8 @@ module tb_line_bank;
 
         for (int index = 0; index < LOOKUPS; index++) begin
             if (allocate_valid[index] && allocate_bank[index*2 +: 2] == BANK) begin
-                model_stream[allocate_set[index*8 +: 8]] = allocate_stream[index*3 +: 3];
                 if (core_rst_n) begin
+                    model_stream[allocate_set[index*8 +: 8]] = allocate_stream[index*3 +: 3];
                     model_valid[allocate_set[index*8 +: 8]] = 1'b0;
                     model_pending[allocate_set[index*8 +: 8]] = 1'b1;
                     model_dirty[allocate_set[index*8 +: 8]] = '0;

@@ -26,6 +26,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 57.5%
      - 97.42 x 193.05
+   * - ``vdb_line_bank``
+     - base, later state write
+     - detailed placement
+     - -20.1
+     - -68.6
+     - -34.8
+     - n/a
+     - n/a
+     - 55.3%
+     - 97.42 x 193.05
    * - ``vdb_miss_tracker``
      - base
      - detailed placement
@@ -87,12 +97,13 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 59.5%
      - 583.63 x 284.85
 
-The trackers were run on the RTL of commit 984e065, the line bank on 84851aa, and the top on ce13fe3 with those partitions' abstracts.
+The trackers were run on the RTL of commit 984e065, the first line bank on 84851aa and the second on 5c04519, and the top on ce13fe3 with the abstracts of the first line bank and the trackers.
 
 Records:
 
 - ``first-synthesis.rst``: cell counts of the first synthesis and the size of the miss tracker
 - ``line-bank-placed.rst``: the line bank with setup repair
+- ``line-bank-second-placed.rst``: the line bank with the later state write, the raised budgets and the slew limit
 - ``tracker-base-placed.rst``: the base tracker with setup repair
 - ``tracker-prefetch-placed.rst``: the prefetch tracker with setup repair
 - ``tracker-base-first-outline.rst``: the base tracker on the 116.5 um outline

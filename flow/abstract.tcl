@@ -10,21 +10,23 @@ if {[llength $corner] != 1} {
 # The driving cell on the clock port would be counted into every arc of the
 # model, so the constraints are read without it.
 set ::env(SDC_NO_DRIVING_CELL) 1
+set ::clock_tree_built 1
 load_checkpoint $::env(INPUT_DB)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set views $build_dir/abstract
 file mkdir $views
 
-estimate_parasitics -placement
+extract_routed $build_dir/abstract_$corner.spef
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $views/$level.$corner.tmp
 file rename -force $views/$level.$corner.tmp $views/${level}_$corner.lib
 
-# The top must not route over the partition below its own top layer, and a
-# placed database has no wires yet on the signal layers, so each of them is
-# blocked over the whole outline before the abstract is written.
+# The top must not route over the partition below its own top layer, so
+# each of them is blocked over the whole outline before the abstract is
+# written.
 set tech [$block getTech]
 set top_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
 set die [$block getDieArea]

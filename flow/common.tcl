@@ -126,3 +126,113 @@ proc write_checkpoint {checkpoint} {
     write_db $checkpoint.tmp
     file rename -force $checkpoint.tmp $checkpoint
 }
+
+# worst and total negative slack of one corner, in ps
+proc scene_slack {corner path} {
+    return [list [sta::time_sta_ui [sta::worst_slack_scene $corner $path]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $path]]]
+}
+
+proc timing_summary {} {
+    lassign [scene_slack slow max] setup_worst setup_total
+    set line [format "setup slow wns %.1f ps tns %.1f ps" $setup_worst $setup_total]
+    foreach corner {slow fast} {
+        lassign [scene_slack $corner min] hold_worst hold_total
+        append line [format ", hold %s wns %.1f ps tns %.1f ps" $corner $hold_worst $hold_total]
+    }
+    return $line
+}
+
+proc report_slow_setup {label} {
+    lassign [scene_slack slow max] worst total
+    puts [format "%s: slow corner wns %.1f ps, tns %.1f ps" $label $worst $total]
+}
+
+proc report_hold {label} {
+    foreach corner {slow fast} {
+        lassign [scene_slack $corner min] worst total
+        puts [format "%s: %s corner hold wns %.1f ps, tns %.1f ps" $label $corner $worst $total]
+    }
+}
+
+# first figure after each "Clock NAME" header of an OpenSTA clock report
+proc clock_report_figures {log pattern} {
+    set figures [dict create]
+    set clock ""
+    foreach line [split $log "\n"] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            continue
+        }
+        if {$clock ne "" && ![dict exists $figures $clock] && [regexp $pattern $line -> first second]} {
+            dict set figures $clock [list $first $second]
+        }
+    }
+    return $figures
+}
+
+# Clock insertion delay and skew of every propagated clock at each corner.
+# The mean is the one that the port budgets count from.
+proc write_insertion_delay {path} {
+    set lines {}
+    foreach corner {slow fast} {
+        tee -quiet -variable latency_log [list report_clock_latency -scenes $corner -digits 1]
+        set latency [clock_report_figures $latency_log {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$}]
+        foreach check {setup hold} {
+            tee -quiet -variable skew_log [list report_clock_skew -$check -scenes $corner -digits 1]
+            set skew($check) [clock_report_figures $skew_log {^\s*(-?[0-9.]+)\s+(setup|hold) skew\s*$}]
+        }
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            if {![get_property $clock is_propagated]} {
+                continue
+            }
+            foreach figures [list $latency $skew(setup) $skew(hold)] {
+                if {![dict exists $figures $name]} {
+                    error "no latency or skew of $name at $corner in:\n$latency_log"
+                }
+            }
+            lassign [dict get $latency $name] earliest latest
+            lappend lines [format "%-12s %-5s min %7.1f  mean %7.1f  max %7.1f  setup skew %6.1f  hold skew %6.1f" \
+                $name $corner $earliest [mean_clock_arrival $name $corner] $latest \
+                [lindex [dict get $skew(setup) $name] 0] [lindex [dict get $skew(hold) $name] 0]]
+        }
+    }
+    if {![llength $lines]} {
+        error "no propagated clock to report"
+    }
+    set file [open $path w]
+    puts $file "$::level $::revision clock arrival at the register and macro clock pins, ps"
+    puts $file [join $lines "\n"]
+    close $file
+    puts [join $lines "\n"]
+}
+
+# run-time copies of the LEFs in reading order, for KLayout
+proc layout_lefs {} {
+    set lefs {}
+    foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_256x32} {
+        lappend lefs [require_file $::platform_dir/lef/$lef.lef]
+    }
+    foreach block [env_or HARD_BLOCKS ""] {
+        lappend lefs [file normalize [require_file [block_views $block]/$block.lef]]
+    }
+    return $lefs
+}
+
+proc write_picture {def png} {
+    set die [[ord::get_db_block] getDieArea]
+    set width 1200
+    set height [expr {int($width * double([$die dy]) / [$die dx])}]
+    exec klayout -b -rd lefs=[layout_lefs] -rd def_file=$def -rd png_file=$png \
+        -rd width=$width -rd height=$height -r $::flow_dir/picture.py >& $::build_dir/logs/picture.log
+}
+
+# extracted parasitics from the platform's rules, one set for both corners
+proc extract_routed {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [require_file $::platform_dir/rcx_patterns.rules]
+    write_spef $spef
+    foreach corner [env_or CORNERS "slow fast"] {
+        read_spef -corner $corner $spef
+    }
+}

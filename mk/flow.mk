@@ -18,6 +18,7 @@ flow_dir = $(FLOW_BUILD)/$(1)/$(call flow_revision,$(1))
 
 # abstracts of the hardened blocks below a level
 flow_block_views = $(foreach block,$($(1)_HARD_BLOCKS),$(addprefix $(call flow_dir,$(block))/abstract/,$(block).lef $(block)_slow.lib $(block)_fast.lib))
+flow_block_gds = $(foreach block,$($(1)_HARD_BLOCKS),$(call flow_dir,$(block))/final.gds)
 
 .PHONY: flow-force
 flow-force:
@@ -96,17 +97,25 @@ $(call flow_openroad_stage,$(1),scan_stitch,flow/scan_stitch.tcl,$(call flow_dir
 $(call flow_openroad_stage,$(1),global_checks,flow/report_placed.tcl,$(call flow_dir,$(1))/scan_stitch.odb,$(call flow_dir,$(1))/global_report.txt,constraints/$(1).sdc,CHECK_LEGAL=0)
 $(call flow_openroad_stage,$(1),detail_place,flow/place.tcl,$(call flow_dir,$(1))/scan_stitch.odb,$(call flow_dir,$(1))/placed.odb,constraints/$(1).sdc,PLACE_STEP=detail)
 $(call flow_openroad_stage,$(1),placed_checks,flow/report_placed.tcl,$(call flow_dir,$(1))/placed.odb,$(call flow_dir,$(1))/placed_report.txt,constraints/$(1).sdc,CHECK_LEGAL=1)
+$(call flow_openroad_stage,$(1),cts,flow/cts.tcl,$(call flow_dir,$(1))/placed.odb,$(call flow_dir,$(1))/cts.odb,constraints/$(1).sdc)
+$(call flow_openroad_stage,$(1),route,flow/route.tcl,$(call flow_dir,$(1))/cts.odb,$(call flow_dir,$(1))/route.odb,constraints/$(1).sdc)
+$(call flow_openroad_stage,$(1),final,flow/final.tcl,$(call flow_dir,$(1))/route.odb,$(call flow_dir,$(1))/final.odb,constraints/$(1).sdc flow/stream.py flow/picture.py $(call flow_block_gds,$(1)))
+$(call flow_dir,$(1))/final.inputs: $(call flow_block_gds,$(1))
+$(call flow_dir,$(1))/final.gds $(call flow_dir,$(1))/final.v: $(call flow_dir,$(1))/final.odb
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 synth-$(1): $(call flow_dir,$(1))/synth.v
 floorplan-$(1): $(call flow_dir,$(1))/pdn.odb
 place-$(1): $(call flow_dir,$(1))/global_report.txt $(call flow_dir,$(1))/placed_report.txt
+cts-$(1): $(call flow_dir,$(1))/cts.odb
+route-$(1): $(call flow_dir,$(1))/route.odb
+final-$(1): $(call flow_dir,$(1))/final.odb
 endef
 
 # timing views of a partition, one corner a session
 define flow_abstract
-$(call flow_openroad_stage,$(1),abstract_slow,flow/abstract.tcl,$(call flow_dir,$(1))/placed.odb,$(call flow_dir,$(1))/abstract/$(1)_slow.lib,constraints/$(1).sdc,CORNERS=slow)
-$(call flow_openroad_stage,$(1),abstract_fast,flow/abstract.tcl,$(call flow_dir,$(1))/placed.odb,$(call flow_dir,$(1))/abstract/$(1)_fast.lib,constraints/$(1).sdc,CORNERS=fast)
+$(call flow_openroad_stage,$(1),abstract_slow,flow/abstract.tcl,$(call flow_dir,$(1))/final.odb,$(call flow_dir,$(1))/abstract/$(1)_slow.lib,constraints/$(1).sdc,CORNERS=slow)
+$(call flow_openroad_stage,$(1),abstract_fast,flow/abstract.tcl,$(call flow_dir,$(1))/final.odb,$(call flow_dir,$(1))/abstract/$(1)_fast.lib,constraints/$(1).sdc,CORNERS=fast)
 $(call flow_dir,$(1))/abstract/$(1).lef: $(call flow_dir,$(1))/abstract/$(1)_slow.lib
 
 .PHONY: abstract-$(1)

@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint $::env(INPUT_DB)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set tech [$block getTech]
+
+# layers from the floorplan, whose top layer is the level's limit
+set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# The platform's 0.25 left the line bank's channel overflowing after 30
+# extra iterations, so less of each layer is held back for detailed routing.
+set_global_routing_layer_adjustment M2-$top_layer [env_or ROUTING_ADJUSTMENT 0.15]
+
+# global route, which stops on overflow
+set congestion $build_dir/congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+    write_checkpoint $build_dir/global_route_failed.odb
+    error "global routing overflows, see $congestion: $message"
+}
+estimate_parasitics -global_routing
+puts "global route: [timing_summary]"
+
+# Repair with the routes' parasitics, under the placement's fanout limit.
+# Moved and new cells are routed again incrementally.
+set_max_fanout 24 [current_design]
+set hold_margin [env_or HOLD_MARGIN_PS 6]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+set global_summary [timing_summary]
+puts "global route repaired: $global_summary"
+write_guides $build_dir/route.guide
+write_checkpoint $build_dir/global_route.odb
+
+# slow corner setup at global route, in func mode
+set ::env(SIGNOFF_MODE) func
+load_constraints
+estimate_parasitics -global_routing
+set report $build_dir/global_route_timing.txt
+set file [open $report w]
+puts $file "$level $revision after global route, func mode, parasitics estimated from the routes"
+puts $file [timing_summary]
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
+foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $report
+}
+
+# Antenna repair needs a diode cell. ASAP7 states no antenna rules, so the
+# check is kept and a violation without a diode stops the run.
+set diodes {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            lappend diodes [$master getName]
+        }
+    }
+}
+set antennas [check_antennas -report_file $build_dir/antenna_global.rpt]
+if {$antennas} {
+    if {![llength $diodes]} {
+        error "$antennas antenna violations and no diode cell"
+    }
+    repair_antennas [lindex $diodes 0] -iterations 5 -ratio_margin 10
+    check_placement -verbose
+}
+
+# detailed route
+set drc_report $build_dir/route_drc.rpt
+detailed_route \
+    -output_drc $drc_report \
+    -output_maze $build_dir/route_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+set antennas [check_antennas -report_file $build_dir/antenna.rpt]
+set input [open [require_file $drc_report]]
+set markers [regexp -all -line {^\s*violation type:} [read $input]]
+close $input
+
+# nets with pins on more than one terminal and no wire
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+
+set summary [format "%s %s routed: %d router violations, %d antenna violations, %d unrouted nets" \
+    $level $revision $markers $antennas [llength $unrouted]]
+puts $summary
+set file [open $build_dir/route_summary.txt w]
+puts $file $summary
+puts $file "global route, flow constraints: $global_summary"
+close $file
+if {$markers || $antennas || [llength $unrouted]} {
+    write_checkpoint $build_dir/route_failed.odb
+    error "$summary, see $drc_report and $build_dir/antenna.rpt; unrouted: [lrange $unrouted 0 9]"
+}
+write_checkpoint $::env(OUTPUT_DB)

@@ -91,8 +91,10 @@ close $script
 
 # SLVT cells have the same area as LVT ones, so ABC's area recovery would keep
 # them anywhere. ABC reads copies of the SLVT libraries with their area raised,
-# which makes it return to LVT wherever the delay allows.
-set slvt_area_factor 1.2
+# which makes it return to LVT wherever the delay allows. The tracker keeps the
+# real SLVT area, because its pass and fill logic needs SLVT on the long paths.
+# It then maps about 15% of its cells to SLVT, inside the 25% limit.
+set slvt_area_factor [dict get {vdb_line_bank 1.2 vdb_miss_tracker 1.0 vdb_top 1.2} $top]
 file mkdir $build_dir/abc_libs
 set abc_libs {}
 foreach lib $logic_libs {

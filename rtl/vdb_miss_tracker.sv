@@ -825,16 +825,88 @@ module vdb_miss_tracker
     logic [COLUMN_WIDTH-1:0]     answer_column [POSITIONS];
     logic [LANE_TAG_WIDTH-1:0]   answer_tag [POSITIONS];
     logic [FILL_SLOT_WIDTH-1:0]  answer_slot;
-    logic [4:0]                  column_below [COLUMNS];
     logic [4:0]                  row_below [ROWS];
     logic [4:0]                  fill_waiting;
-    logic [COLUMNS-1:0]          columns_answered;
     logic                        fill_all_answered;
     logic [POSITIONS-1:0]        fill_answer_valid;
     logic [COLUMN_WIDTH-1:0]     fill_answer_column [POSITIONS];
     logic [LANE_TAG_WIDTH-1:0]   fill_answer_tag [POSITIONS];
 
-    // ranks come from the raw masks, so that only the final selection waits for the entry checks.
+    // Every entry ranks its own load slots, since fill_id comes late from the top and should
+    // only select the result. Column c takes position p when exactly p slots below it wait.
+    logic [4:0]              entry_load_count [ENTRIES];
+    logic [COLUMNS-1:0]      entry_answered [ENTRIES];
+    logic [ENTRIES-1:0]      entry_over_batch;
+    logic [COLUMNS-1:0]      entry_position [ENTRIES][POSITIONS];
+    logic [COLUMN_WIDTH-1:0] entry_position_column [ENTRIES][POSITIONS];
+
+    // Each block writes only its own locals. Written in place, the shared arrays woke all forty
+    // blocks in Icarus at every change, and the simulation never settled.
+    for (genvar e = 0; e < ENTRIES; e++) begin : entry_rank
+        logic [4:0]              slots_below [COLUMNS];
+        logic [COLUMNS-1:0]      answered;
+        logic                    over_batch;
+        logic [COLUMNS-1:0]      position [POSITIONS];
+        logic [COLUMN_WIDTH-1:0] position_column [POSITIONS];
+
+        always_comb begin
+            answered = '0;
+            over_batch = 1'b0;
+            for (int p = 0; p < POSITIONS; p++) begin
+                position[p] = '0;
+                position_column[p] = '0;
+            end
+            for (int c = 0; c < COLUMNS; c++) begin
+                slots_below[c] = at_least(ROWS'(entry_load_mask[e] & COLUMNS'((1 << c) - 1)));
+                if (entry_load_mask[e][c]) begin
+                    if (slots_below[c][4])
+                        over_batch = 1'b1;
+                    else
+                        answered[c] = 1'b1;
+                    for (int p = 0; p < POSITIONS; p++) begin
+                        if (slots_below[c][p] && !slots_below[c][p+1]) begin
+                            position[p][c] = 1'b1;
+                            position_column[p] = position_column[p] | COLUMN_WIDTH'(c);
+                        end
+                    end
+                end
+            end
+        end
+
+        assign entry_load_count[e] = at_least(ROWS'(entry_load_mask[e]));
+        assign entry_answered[e] = answered;
+        assign entry_over_batch[e] = over_batch;
+
+        for (genvar p = 0; p < POSITIONS; p++) begin : rank_position
+            assign entry_position[e][p] = position[p];
+            assign entry_position_column[e][p] = position_column[p];
+        end
+    end
+
+    logic [4:0]              fill_load_count;
+    logic                    fill_over_batch;
+    logic [COLUMNS-1:0]      fill_position [POSITIONS];
+    logic [COLUMN_WIDTH-1:0] fill_position_column [POSITIONS];
+
+    always_comb begin
+        fill_load_count = '0;
+        fill_over_batch = 1'b0;
+        for (int p = 0; p < POSITIONS; p++) begin
+            fill_position[p] = '0;
+            fill_position_column[p] = '0;
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (fill_select[e]) begin
+                fill_load_count = fill_load_count | entry_load_count[e];
+                fill_over_batch = fill_over_batch | entry_over_batch[e];
+                for (int p = 0; p < POSITIONS; p++) begin
+                    fill_position[p] = fill_position[p] | entry_position[e][p];
+                    fill_position_column[p] = fill_position_column[p] | entry_position_column[e][p];
+                end
+            end
+        end
+    end
+
     // Rows are ranked from the previous cycle's match and answered only after every column slot.
     // The previous match is kept only where it still holds, because in the cycle before a new head
     // fill_id still names the head just handled, or an old place when the buffer was empty. A row
@@ -844,8 +916,6 @@ module vdb_miss_tracker
         fill_rows = row_fill_previous & row_fill;
         answer_rows = ~|fill_columns;
 
-        for (int c = 0; c < COLUMNS; c++)
-            column_below[c] = at_least(ROWS'(fill_columns & COLUMNS'((1 << c) - 1)));
         for (int r = 0; r < ROWS; r++)
             row_below[r] = at_least(fill_rows & ROWS'((1 << r) - 1));
 
@@ -855,13 +925,11 @@ module vdb_miss_tracker
         else if (answer_rows)
             fill_waiting = at_least(fill_rows);
         else
-            fill_waiting = at_least(ROWS'(fill_columns));
+            fill_waiting = fill_load_count;
         fill_answer_valid = fill_waiting[4:1];
         fill_answer_count = count_four(fill_answer_valid);
 
-        columns_answered = '0;
         row_release = '0;
-        fill_all_answered = 1'b1;
         for (int p = 0; p < POSITIONS; p++) begin
             fill_answer_column[p] = '0;
             fill_answer_tag[p] = '0;
@@ -880,21 +948,12 @@ module vdb_miss_tracker
             end
             fill_all_answered = ~|(row_fill & ~row_release);
         end else begin
-            if (|row_fill)
-                fill_all_answered = 1'b0;
-            for (int c = 0; c < COLUMNS; c++) begin
-                if (fill_columns[c]) begin
-                    if (column_below[c][4])
-                        fill_all_answered = 1'b0;
-                    else
-                        columns_answered[c] = fill_live;
-                    for (int p = 0; p < POSITIONS; p++) begin
-                        if (column_below[c][p] && !column_below[c][p+1]) begin
-                            fill_answer_column[p] = fill_answer_column[p] | COLUMN_WIDTH'(c);
-                            fill_answer_tag[p] = fill_answer_tag[p] | fill_tag[c*LANE_TAG_WIDTH +: LANE_TAG_WIDTH];
-                        end
-                    end
-                end
+            fill_all_answered = ~|row_fill & ~fill_over_batch;
+            for (int p = 0; p < POSITIONS; p++) begin
+                fill_answer_column[p] = fill_position_column[p];
+                for (int c = 0; c < COLUMNS; c++)
+                    if (fill_position[p][c])
+                        fill_answer_tag[p] = fill_answer_tag[p] | fill_tag[c*LANE_TAG_WIDTH +: LANE_TAG_WIDTH];
             end
         end
     end
@@ -1112,7 +1171,7 @@ module vdb_miss_tracker
     // so that the next head follows with no gap. A written line gets no new loads after the write
     // cycle, since later passes see it as retiring.
     assign fill_done_early = fill_live & ~fill_finishing & (fill_head_written | fill_write_now) & ~fill_merge
-        & ~answer_rows & ~|row_fill & |(fill_columns & ~columns_answered);
+        & ~|row_fill & fill_over_batch;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -1197,7 +1256,7 @@ module vdb_miss_tracker
                 if (entry_ready[e])
                     entry_retire_count[e] <= entry_retire_count[e] + 1'b1;
             end
-            entry_load_mask[e] <= ((entry_allocate_demand[e] ? '0 : entry_load_mask[e] & ~(fill_select[e] ? columns_answered : '0))
+            entry_load_mask[e] <= ((entry_allocate_demand[e] ? '0 : entry_load_mask[e] & ~((fill_select[e] & fill_live) ? entry_answered[e] : '0))
                 | entry_add_load[e]) & ~(entry_allocate_prefetch[e] ? '1 : '0);
             entry_store_mask[e] <= ((entry_allocate_demand[e] ? '0 : entry_store_mask[e]) | entry_add_store[e])
                 & ~(entry_allocate_prefetch[e] ? '1 : '0);

@@ -48,7 +48,7 @@ module vdb_tracker_request
     );
 
     always_comb begin
-        pick = (|pick_above) ? pick_above : pick_any;
+        pick = (|(waiting & after_last)) ? pick_above : pick_any;
         pick_index = '0;
         for (int e = 0; e < ENTRIES; e++)
             if (pick[e])

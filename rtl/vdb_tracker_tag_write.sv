@@ -29,12 +29,13 @@ module vdb_tracker_tag_write
     logic [BANKS-1:0]       consume;
     logic [COUNT_WIDTH-1:0] wait_count [BANKS][LOOKUPS];
     logic [BANKS-1:0]       expired_bank;
+    logic [BANKS-1:0]       same_entry;
 
     // the bus of the previous cycle wrote each copy that G did not read
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             written[b] = previous_copies[b] & ~lookup_valid_previous;
-            remaining[b] = tag_write_valid[b] & ~((previous_entry[b] == write_entry[b]) ? written[b] : 2'b00);
+            remaining[b] = tag_write_valid[b] & ~(same_entry[b] ? written[b] : 2'b00);
         end
         for (int e = 0; e < ENTRIES; e++) begin
             learned[e] = 2'b00;
@@ -108,6 +109,7 @@ module vdb_tracker_tag_write
     logic [BANKS-1:0]       choose_above;
     logic [BANKS-1:0]       choose_first;
     logic [BANKS-1:0]       choose_bank;
+    logic [INDEX_WIDTH-1:0] pick_index [BANKS];
     logic [ENTRIES-1:0]     chosen;
     logic [INDEX_WIDTH-1:0] chosen_index;
 
@@ -130,7 +132,17 @@ module vdb_tracker_tag_write
             .grant   (pick_any[b])
         );
 
-        assign pick[b] = (|pick_above[b]) ? pick_above[b] : pick_any[b];
+        // The pick and its index do not wait for the bank choice, which comes late from the
+        // bus state, so the choice only selects among ready results.
+        assign pick[b] = (|(open[b] & after_last[b])) ? pick_above[b] : pick_any[b];
+
+        always_comb begin
+            pick_index[b] = '0;
+            for (int e = 0; e < ENTRIES; e++)
+                if (pick[b][e])
+                    pick_index[b] = pick_index[b] | INDEX_WIDTH'(e);
+        end
+
         assign need[b] = ~next_valid[b] | consume[b];
         assign ready[b] = need[b] & ~fetch_bank[b] & |open[b];
     end
@@ -147,15 +159,15 @@ module vdb_tracker_tag_write
     );
 
     always_comb begin
-        choose_bank = (|choose_above) ? choose_above : choose_first;
+        choose_bank = (|(ready & rotate)) ? choose_above : choose_first;
         chosen = '0;
-        for (int b = 0; b < BANKS; b++)
-            if (choose_bank[b])
-                chosen = chosen | pick[b];
         chosen_index = '0;
-        for (int e = 0; e < ENTRIES; e++)
-            if (chosen[e])
-                chosen_index = chosen_index | INDEX_WIDTH'(e);
+        for (int b = 0; b < BANKS; b++) begin
+            if (choose_bank[b]) begin
+                chosen = chosen | pick[b];
+                chosen_index = chosen_index | pick_index[b];
+            end
+        end
         fetch_line = '0;
         for (int e = 0; e < ENTRIES; e++)
             if (fetch_onehot[e])
@@ -180,7 +192,7 @@ module vdb_tracker_tag_write
         fetch_entry <= chosen_index;
         for (int b = 0; b < BANKS; b++) begin
             if (choose_bank[b])
-                last_entry[b] <= chosen_index;
+                last_entry[b] <= pick_index[b];
             if (fetch_bank[b]) begin
                 next_entry[b] <= fetch_entry;
                 next_line[b] <= fetch_line;
@@ -218,6 +230,8 @@ module vdb_tracker_tag_write
     always_ff @(posedge core_clk) begin
         for (int b = 0; b < BANKS; b++) begin
             previous_entry[b] <= write_entry[b];
+            // previous and current bus entry compared a cycle ahead, off the path through consume
+            same_entry[b] <= ~consume[b] | (next_entry[b] == write_entry[b]);
             if (consume[b]) begin
                 write_entry[b] <= next_entry[b];
                 tag_write_set[b] <= next_line[b][SET_WIDTH-1:0];

@@ -59,10 +59,15 @@ set results [get_ports bank*_lookup_*]
 set_input_delay {*}$core -max 890 $results
 set_input_delay {*}$core -min 0 $results
 
-# pass, fill head, credits and streams from top registers
-set top_inputs [get_ports {pass_* fill_valid fill_id fill_slot writeback_sent mem_request_credit quiet stream_* release_*}]
+# pass, credits and streams from top registers
+set top_inputs [get_ports {pass_* writeback_sent mem_request_credit quiet stream_* release_*}]
 set_input_delay {*}$core -max 270 $top_inputs
 set_input_delay {*}$core -min 0 $top_inputs
+
+# fill head from top registers beside the fill pins
+set fill_head [get_ports {fill_valid fill_id fill_slot}]
+set_input_delay {*}$core -max 170 $fill_head
+set_input_delay {*}$core -min 0 $fill_head
 
 # reset and scan from the west column
 set west_inputs [get_ports {core_rst_n scan_en scan_in}]

@@ -175,7 +175,7 @@ G also reads tracker outputs in the cycle in which they change: the pass results
 Registered partition ports
 --------------------------
 
-Every other partition port has a top register or the west column at its far end. Its delay is the part outside the partition, rounded up to 10 ps, and the partition keeps the rest of the cycle.
+Every other partition port has a top register or the west column at its far end. Its delay is the part outside the partition, rounded up to 10 ps, and the partition keeps the rest of the cycle. The fill head is the exception: in the tracker, fill_id selects among all 40 entries before the completion and answer registers, which took 100 ps more than its share in the first placements, so the top keeps its few fill head registers within 150 um of the tracker's fill pins and the tracker gets the 100 ps.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +201,13 @@ Every other partition port has a top register or the west column at its far end.
      - wire across the row 345, OR of the banks 40, setup 30
      - 420
    * - Tracker
-     - ``pass_*``, ``fill_valid``, ``fill_id``, ``fill_slot``, ``writeback_sent``, ``mem_request_credit``, ``quiet``, ``stream_*``, ``release_*`` in
+     - ``pass_*``, ``writeback_sent``, ``mem_request_credit``, ``quiet``, ``stream_*``, ``release_*`` in
      - register 70, wire 195
      - 270
+   * - Tracker
+     - ``fill_valid``, ``fill_id``, ``fill_slot`` in
+     - register 70, wire 100 from the fill head registers, which are placed beside the tracker's fill pins
+     - 170
    * - Tracker
      - ``victim_read_place``, ``victim_read_line``, ``allocate_prefetch``, ``evict_*``, ``response_*``, ``fill_done``, ``fill_dropped``, ``mem_request_valid``, ``mem_request_line``, ``mem_request_id``, ``event_*`` out
      - wire 195, event counter increment 175, setup 30

@@ -77,7 +77,6 @@ if {$antennas} {
 set drc_report $build_dir/route_drc.rpt
 detailed_route \
     -output_drc $drc_report \
-    -output_maze $build_dir/route_maze.log \
     -drc_report_iter_step 10 \
     -verbose 1
 

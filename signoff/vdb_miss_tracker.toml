@@ -78,6 +78,18 @@ name = "allocate_*"
 output_ns = [0.0, 0.85]
 
 [[timing.port]]
+name = "fill_valid"
+input_ns = [0.0, 0.17]
+
+[[timing.port]]
+name = "fill_id*"
+input_ns = [0.0, 0.17]
+
+[[timing.port]]
+name = "fill_slot*"
+input_ns = [0.0, 0.17]
+
+[[timing.port]]
 name = "fill_*"
 input_ns = [0.0, 0.27]
 output_ns = [0.0, 0.4]

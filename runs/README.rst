@@ -86,6 +86,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 58.3%
      - 581.90 x 284.85
+   * - ``vdb_miss_tracker``
+     - base, restructured
+     - detailed placement
+     - -85.1
+     - -21,519
+     - -10.0
+     - n/a
+     - n/a
+     - 57.7%
+     - 118.04 x 117.99
    * - ``vdb_top``
      - base
      - detailed placement
@@ -96,8 +106,18 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 59.5%
      - 583.63 x 284.85
+   * - ``vdb_top``
+     - base, current partitions
+     - detailed placement
+     - -48.0
+     - -169.1
+     - -5.5
+     - n/a
+     - n/a
+     - 60.5%
+     - 583.63 x 284.85
 
-The trackers were run on the RTL of commit 984e065, the first line bank on 84851aa and the second on 5c04519, and the top on ce13fe3 with the abstracts of the first line bank and the trackers.
+The first trackers were run on the RTL of commit 984e065 and the restructured one on 41646d9, the first line bank on 84851aa and the second on 5c04519. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
 Records:
 
@@ -109,6 +129,8 @@ Records:
 - ``tracker-base-first-outline.rst``: the base tracker on the 116.5 um outline
 - ``tracker-prefetch-stopped.rst``: the prefetch tracker on the 116.5 um outline, stopped in setup repair
 - ``top-first-rtl-placed.rst``: the top on its first RTL, without setup repair
-- ``top-base-placed.rst``: the top on the current RTL with setup repair, and the scan chain and reset constraints
+- ``top-base-placed.rst``: the top with setup repair, and the scan chain and reset constraints
+- ``tracker-base-second-placed.rst``: the base tracker on the restructured RTL with the 170 ps fill head budget
+- ``top-base-second-placed.rst``: the top with the current partitions
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

@@ -2,11 +2,11 @@ set top_routing_layer M6
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 
-# 6,770 um2 of cells after scan replacement (base revision, 40 entries) and
-# about 55 um2 of taps at 49% give 13,930 um2, as a square of 2,186 sites
-# by 437 rows. The prefetch revision then fills 52.9%.
-set core_width 118.044
-set core_height 117.99
+# The prefetch revision sets the size: 7,840 um2 of cells and taps after scan
+# replacement (40 entries) at 52% give 15,080 um2, as a square of 2,274 sites
+# by 455 rows. The base revision's 7,410 um2 then fill 49.1%.
+set core_width 122.796
+set core_height 122.85
 set margin 1.08
 initialize_floorplan \
     -site asap7sc7p5t \

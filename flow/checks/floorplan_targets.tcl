@@ -309,8 +309,12 @@ proc next_scan_flop {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        # repair can split a QN net into several buffers, only one of which leads on
         if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
-            return [next_scan_flop [[$inst findITerm Y] getNet]]
+            set flop [next_scan_flop [[$inst findITerm Y] getNet]]
+            if {$flop ne ""} {
+                return $flop
+            }
         }
     }
     return ""

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run takes a level through the project's flow (``make place-LEVEL``) at full size, on 4 threads, in the level's build folder. Slack is the worst negative slack (WNS) and total negative slack (TNS) of setup at the slow corner, in sign-off's func mode (the SDC read with ``SIGNOFF_MODE=func``, which holds ``scan_en`` at 0), with parasitics estimated from placement and an ideal clock. Hold is the worse of the two corners before any hold repair. Utilization counts cells and macros against the core. Overflow and DRC are counted only after routing.
+Each run takes a level through the project's flow (``make place-LEVEL``) at full size, on 4 threads, in the level's build folder. Slack is the worst negative slack (WNS) and total negative slack (TNS) of setup at the slow corner, in sign-off's func mode (the SDC read with ``SIGNOFF_MODE=func``, which holds ``scan_en`` at 0), with parasitics estimated from placement and an ideal clock, or from the global routes and the built tree for a routed run. Hold is the worse of the two corners, before any hold repair for a placed run and after it for a routed one. Utilization counts cells and macros against the core. Overflow is global routing's, and DRC the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +35,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - n/a
      - 55.3%
+     - 97.42 x 193.05
+   * - ``vdb_line_bank``
+     - base, later state write
+     - clock tree, global route; detailed route not converged
+     - -33.5
+     - -1,653
+     - -52.6
+     - 0
+     - 34,435 after the first pass
+     - n/a
      - 97.42 x 193.05
    * - ``vdb_miss_tracker``
      - base
@@ -124,6 +134,7 @@ Records:
 - ``first-synthesis.rst``: cell counts of the first synthesis and the size of the miss tracker
 - ``line-bank-placed.rst``: the line bank with setup repair
 - ``line-bank-second-placed.rst``: the line bank with the later state write, the raised budgets and the slew limit
+- ``line-bank-routing.rst``: the line bank's clock tree, global route and unfinished detailed route
 - ``tracker-base-placed.rst``: the base tracker with setup repair
 - ``tracker-prefetch-placed.rst``: the prefetch tracker with setup repair
 - ``tracker-base-first-outline.rst``: the base tracker on the 116.5 um outline

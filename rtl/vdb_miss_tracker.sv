@@ -179,6 +179,11 @@ module vdb_miss_tracker
                                 at_least_sum(at_least_four(bits[11:8]), at_least_four(bits[15:12])));
     endfunction
 
+    function automatic logic over_four(input logic [OVERFLOW_TAGS-1:0] bits);
+        over_four = (5'(count_four(bits[3:0])) + 5'(count_four(bits[7:4])) + 5'(count_four(bits[11:8]))
+            + 5'(count_four(bits[15:12]))) > 5'd4;
+    endfunction
+
     // bank results, by bank then lookup
     logic [BANKS*LOOKUPS-1:0]              results_hit;
     logic [BANKS*LOOKUPS-1:0]              results_valid;
@@ -205,6 +210,13 @@ module vdb_miss_tracker
     logic [BANK_WIDTH-1:0]     entry_bank [ENTRIES];
     logic [COLUMNS-1:0]        entry_load_mask [ENTRIES];
     logic [COLUMNS-1:0]        entry_store_mask [ENTRIES];
+    logic [ENTRIES-1:0]        held_sent;
+    logic [ENTRIES-1:0]        held_retiring;
+    logic [ENTRIES-1:0]        held_complete;
+    logic [1:0]                held_tag_written [ENTRIES];
+    logic [RETIRE_WIDTH-1:0]   held_retire_count [ENTRIES];
+    logic [COLUMNS-1:0]        held_load_mask [ENTRIES];
+    logic [COLUMNS-1:0]        held_store_mask [ENTRIES];
     logic [TAGS_WIDTH-1:0]     entry_load_tag [ENTRIES];
     logic [BANKS-1:0]          entry_bank_onehot [ENTRIES];
     logic [ENTRIES-1:0]        entry_ready;
@@ -212,10 +224,31 @@ module vdb_miss_tracker
     logic [ENTRIES-1:0]        entry_leaving;
     logic [ENTRIES-1:0]        entry_keep;
     logic [ENTRIES-1:0]        entry_allocate;
+    logic [ENTRIES-1:0]        entry_allocate_prefetch;
+    logic [ENTRIES-1:0]        entry_fresh;
+    logic [ENTRIES-1:0]        entry_fresh_prefetch;
+    logic [INDEX_WIDTH-1:0]    fill_id_last;
+    logic                      fill_write_last;
+    logic                      fill_done_last;
 
     logic [ENTRIES-1:0][LINE_WIDTH-1:0] entry_line_packed;
     logic [ENTRIES-1:0][1:0]            entry_tag_written_packed;
     logic [BANKS-1:0][ENTRIES-1:0]      tag_waiting;
+
+    // An allocation, a fill write and a fill done reach the entry state one cycle late, through
+    // the registered flags below, so that the late allocate and fill decisions drive a few flops
+    // instead of every status and mask bit.
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            entry_sent[e] = held_sent[e] & ~entry_fresh[e];
+            entry_retiring[e] = (held_retiring[e] | (fill_write_last & (fill_id_last == INDEX_WIDTH'(e)))) & ~entry_fresh[e];
+            entry_complete[e] = (held_complete[e] | (fill_done_last & (fill_id_last == INDEX_WIDTH'(e)))) & ~entry_fresh[e];
+            entry_tag_written[e] = entry_fresh[e] ? 2'b00 : held_tag_written[e];
+            entry_retire_count[e] = entry_fresh[e] ? '0 : held_retire_count[e];
+            entry_load_mask[e] = entry_fresh_prefetch[e] ? '0 : held_load_mask[e];
+            entry_store_mask[e] = entry_fresh_prefetch[e] ? '0 : held_store_mask[e];
+        end
+    end
 
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
@@ -829,8 +862,13 @@ module vdb_miss_tracker
     logic [4:0]                  fill_waiting;
     logic                        fill_all_answered;
     logic [POSITIONS-1:0]        fill_answer_valid;
-    logic [COLUMN_WIDTH-1:0]     fill_answer_column [POSITIONS];
-    logic [LANE_TAG_WIDTH-1:0]   fill_answer_tag [POSITIONS];
+    logic [COLUMN_WIDTH-1:0]     fill_row_column [POSITIONS];
+    logic [LANE_TAG_WIDTH-1:0]   fill_row_tag [POSITIONS];
+    logic                        answer_from_rows;
+    logic [COLUMN_WIDTH-1:0]     answer_row_column [POSITIONS];
+    logic [LANE_TAG_WIDTH-1:0]   answer_row_tag [POSITIONS];
+    logic [COLUMNS-1:0]          answer_position [POSITIONS];
+    logic [TAGS_WIDTH-1:0]       answer_load_tag;
 
     // Every entry ranks its own load slots, since fill_id comes late from the top and should
     // only select the result. Column c takes position p when exactly p slots below it wait.
@@ -838,7 +876,6 @@ module vdb_miss_tracker
     logic [COLUMNS-1:0]      entry_answered [ENTRIES];
     logic [ENTRIES-1:0]      entry_over_batch;
     logic [COLUMNS-1:0]      entry_position [ENTRIES][POSITIONS];
-    logic [COLUMN_WIDTH-1:0] entry_position_column [ENTRIES][POSITIONS];
 
     // Each block writes only its own locals. Written in place, the shared arrays woke all forty
     // blocks in Icarus at every change, and the simulation never settled.
@@ -847,15 +884,12 @@ module vdb_miss_tracker
         logic [COLUMNS-1:0]      answered;
         logic                    over_batch;
         logic [COLUMNS-1:0]      position [POSITIONS];
-        logic [COLUMN_WIDTH-1:0] position_column [POSITIONS];
 
         always_comb begin
             answered = '0;
             over_batch = 1'b0;
-            for (int p = 0; p < POSITIONS; p++) begin
+            for (int p = 0; p < POSITIONS; p++)
                 position[p] = '0;
-                position_column[p] = '0;
-            end
             for (int c = 0; c < COLUMNS; c++) begin
                 slots_below[c] = at_least(ROWS'(entry_load_mask[e] & COLUMNS'((1 << c) - 1)));
                 if (entry_load_mask[e][c]) begin
@@ -863,12 +897,9 @@ module vdb_miss_tracker
                         over_batch = 1'b1;
                     else
                         answered[c] = 1'b1;
-                    for (int p = 0; p < POSITIONS; p++) begin
-                        if (slots_below[c][p] && !slots_below[c][p+1]) begin
+                    for (int p = 0; p < POSITIONS; p++)
+                        if (slots_below[c][p] && !slots_below[c][p+1])
                             position[p][c] = 1'b1;
-                            position_column[p] = position_column[p] | COLUMN_WIDTH'(c);
-                        end
-                    end
                 end
             end
         end
@@ -879,30 +910,24 @@ module vdb_miss_tracker
 
         for (genvar p = 0; p < POSITIONS; p++) begin : rank_position
             assign entry_position[e][p] = position[p];
-            assign entry_position_column[e][p] = position_column[p];
         end
     end
 
     logic [4:0]              fill_load_count;
     logic                    fill_over_batch;
     logic [COLUMNS-1:0]      fill_position [POSITIONS];
-    logic [COLUMN_WIDTH-1:0] fill_position_column [POSITIONS];
 
     always_comb begin
         fill_load_count = '0;
         fill_over_batch = 1'b0;
-        for (int p = 0; p < POSITIONS; p++) begin
+        for (int p = 0; p < POSITIONS; p++)
             fill_position[p] = '0;
-            fill_position_column[p] = '0;
-        end
         for (int e = 0; e < ENTRIES; e++) begin
             if (fill_select[e]) begin
                 fill_load_count = fill_load_count | entry_load_count[e];
                 fill_over_batch = fill_over_batch | entry_over_batch[e];
-                for (int p = 0; p < POSITIONS; p++) begin
+                for (int p = 0; p < POSITIONS; p++)
                     fill_position[p] = fill_position[p] | entry_position[e][p];
-                    fill_position_column[p] = fill_position_column[p] | entry_position_column[e][p];
-                end
             end
         end
     end
@@ -931,30 +956,31 @@ module vdb_miss_tracker
 
         row_release = '0;
         for (int p = 0; p < POSITIONS; p++) begin
-            fill_answer_column[p] = '0;
-            fill_answer_tag[p] = '0;
+            fill_row_column[p] = '0;
+            fill_row_tag[p] = '0;
         end
-        if (answer_rows) begin
-            for (int r = 0; r < ROWS; r++) begin
-                if (fill_rows[r] && !row_below[r][4]) begin
-                    row_release[r] = fill_live & row_fill[r];
-                    for (int p = 0; p < POSITIONS; p++) begin
-                        if (row_below[r][p] && !row_below[r][p+1]) begin
-                            fill_answer_column[p] = fill_answer_column[p] | row_column[r];
-                            fill_answer_tag[p] = fill_answer_tag[p] | row_tag[r];
-                        end
+        for (int r = 0; r < ROWS; r++) begin
+            if (fill_rows[r] && !row_below[r][4]) begin
+                for (int p = 0; p < POSITIONS; p++) begin
+                    if (row_below[r][p] && !row_below[r][p+1]) begin
+                        fill_row_column[p] = fill_row_column[p] | row_column[r];
+                        fill_row_tag[p] = fill_row_tag[p] | row_tag[r];
                     end
                 end
             end
-            fill_all_answered = ~|(row_fill & ~row_release);
+        end
+        if (answer_rows) begin
+            for (int r = 0; r < ROWS; r++)
+                if (fill_rows[r] && !row_below[r][4])
+                    row_release[r] = fill_live & row_fill[r];
+            // every row of the head answers in this batch when each was already matched in the
+            // previous cycle and at most four are left, which needs no row ranks
+            if (fill_live)
+                fill_all_answered = ~|(row_fill & ~row_fill_previous) & ~over_four(row_fill);
+            else
+                fill_all_answered = ~|row_fill;
         end else begin
             fill_all_answered = ~|row_fill & ~fill_over_batch;
-            for (int p = 0; p < POSITIONS; p++) begin
-                fill_answer_column[p] = fill_position_column[p];
-                for (int c = 0; c < COLUMNS; c++)
-                    if (fill_position[p][c])
-                        fill_answer_tag[p] = fill_answer_tag[p] | fill_tag[c*LANE_TAG_WIDTH +: LANE_TAG_WIDTH];
-            end
         end
     end
 
@@ -973,8 +999,30 @@ module vdb_miss_tracker
     always_ff @(posedge core_clk) begin
         answer_slot <= fill_slot;
         for (int p = 0; p < POSITIONS; p++) begin
-            answer_column[p] <= fill_answer_column[p];
-            answer_tag[p] <= fill_answer_tag[p];
+            answer_row_column[p] <= fill_row_column[p];
+            answer_row_tag[p] <= fill_row_tag[p];
+            answer_position[p] <= fill_position[p];
+        end
+        answer_from_rows <= answer_rows;
+        answer_load_tag <= fill_tag;
+    end
+
+    // the column answers take their tags after the edge, off the fill_id path
+    always_comb begin
+        for (int p = 0; p < POSITIONS; p++) begin
+            answer_column[p] = '0;
+            answer_tag[p] = '0;
+            if (answer_from_rows) begin
+                answer_column[p] = answer_row_column[p];
+                answer_tag[p] = answer_row_tag[p];
+            end else begin
+                for (int c = 0; c < COLUMNS; c++) begin
+                    if (answer_position[p][c]) begin
+                        answer_column[p] = answer_column[p] | COLUMN_WIDTH'(c);
+                        answer_tag[p] = answer_tag[p] | answer_load_tag[c*LANE_TAG_WIDTH +: LANE_TAG_WIDTH];
+                    end
+                end
+            end
         end
     end
 
@@ -1208,9 +1256,8 @@ module vdb_miss_tracker
             row_fill_previous <= row_fill & ~row_release;
     end
 
-    // entry updates; a prefetch allocation is decided late, so it only clears the masks at the end
+    // entry updates; an allocation reaches the held registers through entry_fresh in the next cycle
     logic [ENTRIES-1:0]  entry_allocate_demand;
-    logic [ENTRIES-1:0]  entry_allocate_prefetch;
     logic [ENTRIES-1:0]  entry_from_second;
     logic [ENTRIES-1:0]  entry_line_second;
     logic [COLUMNS-1:0]  entry_tag_write [ENTRIES];
@@ -1238,28 +1285,30 @@ module vdb_miss_tracker
     end
 
     always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            entry_fresh <= '0;
+            entry_fresh_prefetch <= '0;
+            fill_write_last <= 1'b0;
+            fill_done_last <= 1'b0;
+        end else begin
+            entry_fresh <= entry_allocate;
+            entry_fresh_prefetch <= entry_allocate_prefetch;
+            fill_write_last <= fill_write_now;
+            fill_done_last <= fill_done_now | fill_finishing;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        fill_id_last <= fill_id;
         for (int e = 0; e < ENTRIES; e++) begin
-            if (entry_allocate[e]) begin
-                entry_sent[e] <= 1'b0;
-                entry_retiring[e] <= 1'b0;
-                entry_complete[e] <= 1'b0;
-                entry_tag_written[e] <= 2'b00;
-                entry_retire_count[e] <= '0;
-            end else begin
-                if (request_send[e])
-                    entry_sent[e] <= 1'b1;
-                if (fill_write_now && fill_select[e])
-                    entry_retiring[e] <= 1'b1;
-                if ((fill_done_now || fill_finishing) && fill_select[e])
-                    entry_complete[e] <= 1'b1;
-                entry_tag_written[e] <= entry_tag_written[e] | tag_learned[e];
-                if (entry_ready[e])
-                    entry_retire_count[e] <= entry_retire_count[e] + 1'b1;
-            end
-            entry_load_mask[e] <= ((entry_allocate_demand[e] ? '0 : entry_load_mask[e] & ~((fill_select[e] & fill_live) ? entry_answered[e] : '0))
-                | entry_add_load[e]) & ~(entry_allocate_prefetch[e] ? '1 : '0);
-            entry_store_mask[e] <= ((entry_allocate_demand[e] ? '0 : entry_store_mask[e]) | entry_add_store[e])
-                & ~(entry_allocate_prefetch[e] ? '1 : '0);
+            held_sent[e] <= entry_sent[e] | request_send[e];
+            held_retiring[e] <= entry_retiring[e];
+            held_complete[e] <= entry_complete[e];
+            held_tag_written[e] <= entry_tag_written[e] | tag_learned[e];
+            held_retire_count[e] <= entry_retire_count[e] + RETIRE_WIDTH'(entry_ready[e]);
+            held_load_mask[e] <= (entry_allocate_demand[e] ? '0 : entry_load_mask[e] & ~((fill_select[e] & fill_live) ? entry_answered[e] : '0))
+                | entry_add_load[e];
+            held_store_mask[e] <= (entry_allocate_demand[e] ? '0 : entry_store_mask[e]) | entry_add_store[e];
         end
     end
 

@@ -17,10 +17,6 @@ module vdb_tracker_free_list #(
     logic [ENTRIES-1:0] later_candidate;
     logic               keep_first;
     logic               keep_second;
-    logic [ENTRIES-1:0] first_next;
-    logic [ENTRIES-1:0] second_next;
-    logic               first_valid_next;
-    logic               second_valid_next;
     logic               next_valid;
     logic               later_valid;
 
@@ -40,41 +36,61 @@ module vdb_tracker_free_list #(
     assign next_valid = |candidates;
     assign later_valid = |(candidates & ~next_candidate);
 
-    // unused heads move to the front
+    // Unused heads move to the front. The choice is registered and the heads are resolved after
+    // the edge, because the use signals come from the late allocation decision and would otherwise
+    // select every head bit.
+    logic               keep_first_last;
+    logic               keep_second_last;
+    logic [ENTRIES-1:0] first_last;
+    logic [ENTRIES-1:0] second_last;
+    logic [ENTRIES-1:0] next_last;
+    logic [ENTRIES-1:0] later_last;
+    logic               next_valid_last;
+    logic               later_valid_last;
+
     assign keep_first = first_valid & ~use_first;
     assign keep_second = second_valid & ~use_second;
 
     always_comb begin
-        if (keep_first) begin
-            first_next = first;
-            second_next = keep_second ? second : next_candidate;
-            first_valid_next = 1'b1;
-            second_valid_next = keep_second | next_valid;
-        end else if (keep_second) begin
-            first_next = second;
-            second_next = next_candidate;
-            first_valid_next = 1'b1;
-            second_valid_next = next_valid;
+        if (keep_first_last) begin
+            first = first_last;
+            second = keep_second_last ? second_last : next_last;
+            first_valid = 1'b1;
+            second_valid = keep_second_last | next_valid_last;
+        end else if (keep_second_last) begin
+            first = second_last;
+            second = next_last;
+            first_valid = 1'b1;
+            second_valid = next_valid_last;
         end else begin
-            first_next = next_candidate;
-            second_next = later_candidate;
-            first_valid_next = next_valid;
-            second_valid_next = later_valid;
+            first = next_last;
+            second = later_last;
+            first_valid = next_valid_last;
+            second_valid = later_valid_last;
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-            first <= '0;
-            second <= '0;
-            first_valid <= 1'b0;
-            second_valid <= 1'b0;
+            keep_first_last <= 1'b0;
+            keep_second_last <= 1'b0;
+            next_last <= '0;
+            later_last <= '0;
+            next_valid_last <= 1'b0;
+            later_valid_last <= 1'b0;
         end else begin
-            first <= first_next;
-            second <= second_next;
-            first_valid <= first_valid_next;
-            second_valid <= second_valid_next;
+            keep_first_last <= keep_first;
+            keep_second_last <= keep_second;
+            next_last <= next_candidate;
+            later_last <= later_candidate;
+            next_valid_last <= next_valid;
+            later_valid_last <= later_valid;
         end
+    end
+
+    always_ff @(posedge core_clk) begin
+        first_last <= first;
+        second_last <= second;
     end
 
 endmodule

@@ -143,5 +143,6 @@ Records:
 - ``top-base-placed.rst``: the top with setup repair, and the scan chain and reset constraints
 - ``tracker-base-second-placed.rst``: the base tracker on the restructured RTL with the 170 ps fill head budget
 - ``top-base-second-placed.rst``: the top with the current partitions
+- ``tracker-retimed-trial.rst``: trial placements of the retimed tracker in both revisions
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

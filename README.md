@@ -6,11 +6,11 @@ Quelimane-VDB is the strided-merge vector data buffer between the four element l
 
 The top placed with the current partitions (`runs/top-base-second-placed.rst`): the four line banks and the miss tracker in one row under the north strip, which holds the top's own cells.
 
-The simulation and sign-off figures below come from commit fb0abd8 (RTL of 41646d9), and each layout figure from the run record named beside it, which gives the commit of its run. The design is not signed off: every level is placed, the line bank has a clock tree and is being routed, and no level has a GDS yet.
+The simulation and sign-off figures below come from commit fb0abd8 (RTL of 41646d9; the CI run of this commit repeats them on the RTL of 453b7a0), and each layout figure from the run record named beside it, which gives the commit of its run. The design is not signed off: every level is placed, the line bank has a clock tree and is being routed, and no level has a GDS yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -20.1 ps; miss tracker -85.1 ps base; top -48.0 ps base, +1.0 ps prefetch | `runs/line-bank-second-placed.rst`, `runs/tracker-base-second-placed.rst`, `runs/top-base-second-placed.rst`, `runs/top-base-placed.rst` |
+| Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -20.1 ps; miss tracker -32.2 ps base and -35.5 ps prefetch (trial placements of the retimed RTL on the old outline); top -48.0 ps base, +1.0 ps prefetch | `runs/line-bank-second-placed.rst`, `runs/tracker-retimed-trial.rst`, `runs/top-base-second-placed.rst`, `runs/top-base-placed.rst` |
 | Core clock after the clock tree | 1.0 ns, setup and hold met | line bank setup -3.1 ps, hold -51 ps (slow) and -50 ps (fast) | `runs/line-bank-routing.rst` |
 | Miss throughput, unit-stride loads that all miss | at least 2.8 elements a cycle | 2.900 (both revisions) | `test=workload` |
 | Hit throughput, unit-stride groups that all hit | at least 0.99 groups a cycle | 1.000 | `test=workload` |
@@ -39,7 +39,7 @@ Closed:
 - The top's clock-domain crossings are listed in its sign-off configuration and pass on its placed database.
 
 Open:
-- Placed timing: the miss tracker misses by 85 ps (base) on the fill head paths, and its prefetch revision is further out (-194 ps in a trial) in its fill paths and allocation loop. Its restructuring added about 5,700 cells, so its outline grew from 118.0 to 122.8 um square, and it has not been placed on the new outline yet; the top's outline follows it.
+- Placed timing of the retimed tracker (commit 453b7a0) comes from trial placements on the old 118.0 um square: -32.2 ps base and -35.5 ps prefetch. Its restructuring added about 5,700 cells, so its outline grew to 122.8 um square, on which neither revision has been placed yet; the top's outline follows it, and the top was last placed with the tracker of 41646d9.
 - After the clock tree the line bank meets setup within 4 ps but misses hold by about 50 ps on its input ports into the SRAMs and on the store column registers, where hold repair found no room without breaking setup.
 - The line bank's detailed routing did not converge in this session: 34,435 router violations after the first pass and about 26,000 in the second, mostly end-of-line and short markers on M2 and M3 near the SRAM pin edges. No level has a GDS, so no whole `signoff run` exists, and every check that waits on a final layout is listed in `signoff/pending`.
 - The top's clock tree waits for the partitions' final abstracts: with placed abstracts, each partition's clock pin carries all its flops' capacitance, and the tree builder inserted thousands of delay buffers.

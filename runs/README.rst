@@ -106,6 +106,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 57.7%
      - 118.04 x 117.99
+   * - ``vdb_miss_tracker``
+     - base, retimed
+     - detailed placement
+     - -36.9
+     - -1,509
+     - -9.9
+     - n/a
+     - n/a
+     - 54.1%
+     - 122.80 x 122.85
    * - ``vdb_top``
      - base
      - detailed placement
@@ -127,7 +137,7 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 60.5%
      - 583.63 x 284.85
 
-The first trackers were run on the RTL of commit 984e065 and the restructured one on 41646d9, the first line bank on 84851aa and the second on 5c04519. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
+The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the second on 5c04519. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
 Records:
 
@@ -144,5 +154,6 @@ Records:
 - ``tracker-base-second-placed.rst``: the base tracker on the restructured RTL with the 170 ps fill head budget
 - ``top-base-second-placed.rst``: the top with the current partitions
 - ``tracker-retimed-trial.rst``: trial placements of the retimed tracker in both revisions
+- ``tracker-base-third-placed.rst``: the retimed base tracker on the 122.8 um outline
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

@@ -6,25 +6,25 @@ Quelimane-VDB is the strided-merge vector data buffer between the four element l
 
 The top placed with the current partitions (`runs/top-base-second-placed.rst`): the four line banks and the miss tracker in one row under the north strip, which holds the top's own cells.
 
-The simulation and sign-off figures below come from commit fb0abd8 (RTL of 41646d9; the CI run of this commit repeats them on the RTL of 453b7a0), and each layout figure from the run record named beside it, which gives the commit of its run. The design is not signed off: every level is placed, the line bank has a clock tree and is being routed, and no level has a GDS yet.
+The simulation and sign-off figures below come from the CI run of commit 1c3cf92 (RTL of 453b7a0), and each layout figure from the run record named beside it, which gives the commit of its run. The design is not signed off: every level is placed, the line bank has a clock tree and an unfinished detailed route, and no level has a GDS yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -20.1 ps; miss tracker -32.2 ps base and -35.5 ps prefetch (trial placements of the retimed RTL on the old outline); top -48.0 ps base, +1.0 ps prefetch | `runs/line-bank-second-placed.rst`, `runs/tracker-retimed-trial.rst`, `runs/top-base-second-placed.rst`, `runs/top-base-placed.rst` |
+| Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -20.1 ps; miss tracker -36.9 ps base (-35.5 ps prefetch in a trial placement on the old outline); top -48.0 ps base, +1.0 ps prefetch | `runs/line-bank-second-placed.rst`, `runs/tracker-base-third-placed.rst`, `runs/tracker-retimed-trial.rst`, `runs/top-base-second-placed.rst`, `runs/top-base-placed.rst` |
 | Core clock after the clock tree | 1.0 ns, setup and hold met | line bank setup -3.1 ps, hold -51 ps (slow) and -50 ps (fast) | `runs/line-bank-routing.rst` |
 | Miss throughput, unit-stride loads that all miss | at least 2.8 elements a cycle | 2.900 (both revisions) | `test=workload` |
 | Hit throughput, unit-stride groups that all hit | at least 0.99 groups a cycle | 1.000 | `test=workload` |
 | Hit latency without contention | at most 8 cycles | 7 (8 for a group's second pair of lines) | `test=workload`, `test=hits_merges` |
 | Testbench | every run passes, at most 12 runs under 40 s | 12 of 12 on both revisions, about 17 s | `signoff run --only lock,design,bench`, every level |
-| Coverage | 90% of lines and of branches | line bank 100/100; tracker 100/98.7 base, 100/99.6 prefetch; top 99.5/98.8 base, 100/99.8 prefetch | `signoff run --only coverage`, every level, in CI |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 at the top | `signoff run --only mutants` at `vdb_top`, in CI |
+| Coverage | 90% of lines and of branches | line bank 100/100; tracker 100/98.2 base, 100/99.6 prefetch; top 100/99.0 base, 100/99.8 prefetch | `signoff run --only coverage`, every level, in CI |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 at the top | `signoff run --only mutants` at `vdb_top`, in CI |
 | Clock-domain crossings | every crossing listed and of its scheme's structure | all listed crossings of the top pass on its placed database | `runs/top-base-second-placed.rst` |
 | Line bank utilization at freeze | 53% | 52.8% (55.3% placed, with repair buffers) | target script, `runs/line-bank-second-placed.rst` |
-| Miss tracker utilization at freeze | 49% base, at most 53% prefetch | 49.1% base and 52.0% prefetch on the 122.8 um square that the restructured RTL needed (53.2% and 56.3% on the old 118.0 um square) | target script on the synthesized cells |
+| Miss tracker utilization at freeze | 49% base, at most 53% prefetch | 48.9% base on the 122.8 um square that the restructured RTL needed (53.2% base and 56.3% prefetch on the old 118.0 um square) | target script, in CI |
 | Channels between partitions | at most 12 um | 8.64 um | target script, `runs/top-base-second-placed.rst` |
-| SLVT share | at most 25% of cells | line bank 6.7%, miss tracker 8.1% base, top 1.7% (placed) | placed reports |
+| SLVT share | at most 25% of cells | line bank 6.7%, miss tracker 7.9% base, top 1.7% (placed) | placed reports |
 | Scan chains | at most 500 flops | line bank 12 of 388 or 389, miss tracker 24 of up to 327, top 100 of up to 403 | scan stitch reports, `make scan-sim-LEVEL` |
-| Cells (estimate) | 19,000 bank, 22,000 tracker, 12,000 top own | 26,471, 61,331, about 27,000 at synthesis | synthesis reports |
+| Cells (estimate) | 19,000 bank, 22,000 tracker, 12,000 top own | 26,471, 60,721 (base), about 27,000 at synthesis | synthesis reports |
 | Routing layers | partitions M6, top M7, power M8 and M9 | line bank globally routed on M2 to M6 with no overflow | `runs/line-bank-routing.rst` |
 | Static IR drop | 1.5% for each level | not judged by sign-off yet | |
 
@@ -39,7 +39,7 @@ Closed:
 - The top's clock-domain crossings are listed in its sign-off configuration and pass on its placed database.
 
 Open:
-- Placed timing of the retimed tracker (commit 453b7a0) comes from trial placements on the old 118.0 um square: -32.2 ps base and -35.5 ps prefetch. Its restructuring added about 5,700 cells, so its outline grew to 122.8 um square, on which neither revision has been placed yet; the top's outline follows it, and the top was last placed with the tracker of 41646d9.
+- The retimed tracker (commit 453b7a0) is placed at -36.9 ps in base on its new 122.8 um square; its prefetch revision reached -35.5 ps in a trial on the old square. The restructuring added about 5,700 cells, which is why the outline grew. The top's outline follows it, and the top was last placed with the tracker of 41646d9 on the old square.
 - After the clock tree the line bank meets setup within 4 ps but misses hold by about 50 ps on its input ports into the SRAMs and on the store column registers, where hold repair found no room without breaking setup.
 - The line bank's detailed routing did not converge in this session: 34,435 router violations after the first pass and about 26,000 in the second, mostly end-of-line and short markers on M2 and M3 near the SRAM pin edges. No level has a GDS, so no whole `signoff run` exists, and every check that waits on a final layout is listed in `signoff/pending`.
 - The top's clock tree waits for the partitions' final abstracts: with placed abstracts, each partition's clock pin carries all its flops' capacitance, and the tree builder inserted thousands of delay buffers.

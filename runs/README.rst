@@ -116,6 +116,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 54.1%
      - 122.80 x 122.85
+   * - ``vdb_miss_tracker``
+     - prefetch, retimed
+     - detailed placement
+     - -38.3
+     - -6,250
+     - -10.8
+     - n/a
+     - n/a
+     - 57.8%
+     - 122.80 x 122.85
    * - ``vdb_top``
      - base
      - detailed placement
@@ -155,5 +165,6 @@ Records:
 - ``top-base-second-placed.rst``: the top with the current partitions
 - ``tracker-retimed-trial.rst``: trial placements of the retimed tracker in both revisions
 - ``tracker-base-third-placed.rst``: the retimed base tracker on the 122.8 um outline
+- ``tracker-prefetch-third-placed.rst``: the retimed prefetch tracker on the same outline
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

@@ -10,7 +10,7 @@ The simulation and sign-off figures below come from the CI run of commit 1c3cf92
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -20.1 ps; miss tracker -36.9 ps base (-35.5 ps prefetch in a trial placement on the old outline); top -48.0 ps base, +1.0 ps prefetch | `runs/line-bank-second-placed.rst`, `runs/tracker-base-third-placed.rst`, `runs/tracker-retimed-trial.rst`, `runs/top-base-second-placed.rst`, `runs/top-base-placed.rst` |
+| Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -20.1 ps; miss tracker -36.9 ps base and -38.3 ps prefetch; top -48.0 ps base, +1.0 ps prefetch | `runs/line-bank-second-placed.rst`, `runs/tracker-base-third-placed.rst`, `runs/tracker-prefetch-third-placed.rst`, `runs/top-base-second-placed.rst`, `runs/top-base-placed.rst` |
 | Core clock after the clock tree | 1.0 ns, setup and hold met | line bank setup -3.1 ps, hold -51 ps (slow) and -50 ps (fast) | `runs/line-bank-routing.rst` |
 | Miss throughput, unit-stride loads that all miss | at least 2.8 elements a cycle | 2.900 (both revisions) | `test=workload` |
 | Hit throughput, unit-stride groups that all hit | at least 0.99 groups a cycle | 1.000 | `test=workload` |
@@ -20,7 +20,7 @@ The simulation and sign-off figures below come from the CI run of commit 1c3cf92
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 at the top | `signoff run --only mutants` at `vdb_top`, in CI |
 | Clock-domain crossings | every crossing listed and of its scheme's structure | all listed crossings of the top pass on its placed database | `runs/top-base-second-placed.rst` |
 | Line bank utilization at freeze | 53% | 52.8% (55.3% placed, with repair buffers) | target script, `runs/line-bank-second-placed.rst` |
-| Miss tracker utilization at freeze | 49% base, at most 53% prefetch | 48.9% base on the 122.8 um square that the restructured RTL needed (53.2% base and 56.3% prefetch on the old 118.0 um square) | target script, in CI |
+| Miss tracker utilization at freeze | 49% base, at most 53% prefetch | 48.9% base and 52.1% prefetch on the 122.8 um square that the restructured RTL needed (53.2% and 56.3% on the old 118.0 um square) | target script; base in CI |
 | Channels between partitions | at most 12 um | 8.64 um | target script, `runs/top-base-second-placed.rst` |
 | SLVT share | at most 25% of cells | line bank 6.7%, miss tracker 7.9% base, top 1.7% (placed) | placed reports |
 | Scan chains | at most 500 flops | line bank 12 of 388 or 389, miss tracker 24 of up to 327, top 100 of up to 403 | scan stitch reports, `make scan-sim-LEVEL` |
@@ -39,7 +39,7 @@ Closed:
 - The top's clock-domain crossings are listed in its sign-off configuration and pass on its placed database.
 
 Open:
-- The retimed tracker (commit 453b7a0) is placed at -36.9 ps in base on its new 122.8 um square; its prefetch revision reached -35.5 ps in a trial on the old square. The restructuring added about 5,700 cells, which is why the outline grew. The top's outline follows it, and the top was last placed with the tracker of 41646d9 on the old square.
+- The retimed tracker (commit 453b7a0) is placed at -36.9 ps in base and -38.3 ps in prefetch on its new 122.8 um square, so placed timing is within 50 ps at every level; the clock tree, routing and hold are the open timing work. The restructuring added about 5,700 cells, which is why the outline grew. The top's outline follows it, and the top was last placed with the tracker of 41646d9 on the old square.
 - After the clock tree the line bank meets setup within 4 ps but misses hold by about 50 ps on its input ports into the SRAMs and on the store column registers, where hold repair found no room without breaking setup.
 - The line bank's detailed routing did not converge in this session: 34,435 router violations after the first pass and about 26,000 in the second, mostly end-of-line and short markers on M2 and M3 near the SRAM pin edges. No level has a GDS, so no whole `signoff run` exists, and every check that waits on a final layout is listed in `signoff/pending`.
 - The top's clock tree waits for the partitions' final abstracts: with placed abstracts, each partition's clock pin carries all its flops' capacitance, and the tree builder inserted thousands of delay buffers.

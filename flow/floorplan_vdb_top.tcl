@@ -6,7 +6,10 @@ set macro_halo_y 1.08
 set row {u_line_bank_0 u_line_bank_1 u_miss_tracker u_line_bank_2 u_line_bank_3}
 set west_column 21.6
 set channel 8.64
-set strip 81.0
+# At 81 um the strip gave about 3,900 horizontal tracks after straps and
+# the routing adjustment, and the placed top had 3,700 nets crossing its
+# middle. Global routing overflowed, so the strip is sized for two thirds use.
+set strip 124.2
 set south 8.64
 set east 8.64
 set margin 1.08

@@ -209,5 +209,6 @@ Records:
 - ``line-bank-first-gds.rst``: the line bank spread at 0.50, its clock tree, routing, GDS and sign-off run
 - ``tracker-base-first-gds.rst``: the retimed base tracker's clock tree, routing, GDS and sign-off run
 - ``top-base-trial-routing.rst``: the top with views from the partitions' trees, to its clock tree and an overflowing global route
+- ``top-base-strip.rst``: the cause of the top's overflow, the strip raised to 124.2 um, and routability-driven placement
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

@@ -1,0 +1,51 @@
+Top on a 124 um strip
+=====================
+
+The base top (RTL 453b7a0) was placed against the partitions' final views, first on the 81 um strip of the floorplan at freeze and then on a strip of 124.2 um. Both runs used 8 threads and the flow scripts of the commit that adds this record, apart from the strip height and, where noted, routability-driven placement.
+
+Cause of the overflow
+---------------------
+
+The earlier trial's global route (``top-base-trial-routing.rst``) overflowed in the band around the partitions' north edges. A count of the placed top's nets by the x extent of their pins shows the demand behind it. At x = 274 um, beside the tracker, 3,707 nets span the cut, against an estimate of 2,000 in the plan. Most of them are nets between the top's own cells (buffers from the placement's wire repair and timing repair, the fill buffer and the element registers), not partition pins. Over the partitions only M7 is open to the top, and it is vertical, so every horizontal wire runs in the strip or in the 8.6 um south margin. M2, M4 and M6 there give about 50 tracks a micron after straps, or about 3,900 in 81 um with the routing adjustment of 0.15. The cut was therefore about 95% full before any detour.
+
+.. code-block:: text
+
+   nets spanning x (um), placed top on the 81 um strip
+   x     100   150   200   250   275   300   350   400   450   500
+   nets 1907  2537  3014  3468  3678  3378  3312  2876  2324  1727
+
+The strip was raised to 124.2 um, which gives about 5,700 tracks, so that the cut is about two thirds full. The die grows from 590.5 x 287.0 um to 590.5 x 330.2 um, and utilization at freeze falls from 59.7% to 51.9%. The cut demand on the new floorplan was 3,661 at x = 297 um after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, func mode, slow corner
+     - 81 um strip
+     - 124.2 um strip
+   * - Placed setup WNS / TNS (ps)
+     - -92.4 / -505.3
+     - +21.4 / 0
+   * - After the tree and repair, setup WNS (ps)
+     - not run
+     - -44.6
+   * - Hold WNS slow / fast after repair (ps)
+     - not run
+     - -111.1 / -72.4
+   * - core_clk arrival min / mean / max, slow (ps)
+     - not run
+     - 372.5 / 659.4 / 805.5
+
+Global routing on the 124 um strip
+----------------------------------
+
+A global route of the clock-tree database without extra iterations (3 threads, 30 s) gave 1.21 million units of overflow, 75% of it on M2. The vertical layers were barely used (M5 5%, M7 0.3%). The hot gcells lie in a band from 205 to 212 um, just above the partitions' pins, where up to 278 wires run through a gcell edge with 28 tracks. The strip above 215 um is almost empty. Initial routes take their horizontal leg in the first row of gcells above the pins, and the top's cells that face the partition pins stand in a band a few microns tall there.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3180762       1430832           44.98%            245 /  0 / 903123
+   M4             3010078        688118           22.86%            139 /  1 / 221098
+   M6             1897040        292988           15.44%            43 /  1 / 68098
+   Total         16712204       3208341           19.20%            433 / 16 / 1206928
+
+The flow's global route with extra iterations was still removing overflow after seven iterations and 45 minutes. Routability-driven placement, which inflates cells where the estimated routing demand exceeds the supply, was then turned on for the top.

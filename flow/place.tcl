@@ -31,7 +31,12 @@ if {$step eq "global"} {
         buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
     }
 
-    global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+    # The top's cells that face the partition pins packed into a band a few
+    # microns tall, and global routing overflowed there by up to nine times
+    # its capacity while the strip above stood empty. Routability-driven
+    # placement inflates such cells and spreads them into the strip.
+    set routability [dict get {vdb_line_bank {} vdb_miss_tracker {} vdb_top -routability_driven} $level]
+    global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 
     # buffers from the timing-driven placement join the supply nets
     global_connect

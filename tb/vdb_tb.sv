@@ -403,6 +403,12 @@ module vdb_tb;
     return core_rst_n && core_was_reset && core_since_release >= QUIET_EDGES;
   endfunction
 
+  // Outputs are judged only once the first reset has acted, because until then they carry the registers'
+  // power-up state. Later resets keep the first three edges open for transfers already under way.
+  function automatic bit core_judged();
+    return core_was_reset && !core_silent();
+  endfunction
+
   // reset tracking, fabric side
   int     fabric_low_edges = 0;
   longint fabric_since_release = 0;
@@ -520,13 +526,23 @@ module vdb_tb;
     unwritten_stores.delete();
   endtask
 
+  // bench state at power-on
   initial begin
+    current_group = '{stream: '0, element_valid: '0, store: '0, address: '0, data: '0, tag: '0,
+                      latency_check: 0};
     for (int tag = 0; tag < 1024; tag++) begin
       tag_busy[tag] = 0;
+      tag_expected[tag] = '0;
+      tag_element[tag] = '0;
+      tag_accept_edge[tag] = 0;
+      tag_latency[tag] = 0;
       free_tags.push_back(tag);
     end
     for (int id = 0; id < 64; id++) begin
       id_outstanding[id] = 0;
+      id_line[id] = '0;
+      id_due[id] = 0;
+      id_data[id] = '0;
       request_edge[id] = -1;
       fill_taken_edge[id] = -1;
       stray_taken_edge[id] = -1;
@@ -535,7 +551,7 @@ module vdb_tb;
 
   // port rules on the core side
   task automatic check_core_outputs();
-    if (core_was_reset && !core_silent() && core_rst_n) begin
+    if (core_judged() && core_rst_n) begin
       if ($isunknown({lane_req_ready, lane_rsp_valid, mem_req_valid, mem_wb_valid, mem_fill_credit}))
         fail("unknown value on a lane or memory control output");
     end
@@ -556,7 +572,7 @@ module vdb_tb;
   // response monitor
   task automatic monitor_responses();
     for (int position = 0; position < 4; position++) begin
-      if (lane_rsp_valid[position] === 1'b1 && !core_silent()) begin
+      if (lane_rsp_valid[position] === 1'b1 && core_judged()) begin
         logic [9:0]  tag;
         logic [63:0] data;
         tag = lane_rsp_tag[10*position +: 10];
@@ -651,7 +667,7 @@ module vdb_tb;
   task automatic lane_edge();
     if (lane_req_valid && lane_req_ready === 1'b0)
       stall_edges++;
-    if (lane_req_ready === 1'b1 && first_ready_edge < 0)
+    if (lane_req_ready === 1'b1 && first_ready_edge < 0 && core_was_reset)
       first_ready_edge = core_edge;
     if (lane_req_valid && lane_req_ready === 1'b1 && current_valid) begin
       accept_group(current_group);
@@ -716,11 +732,11 @@ module vdb_tb;
 
   // memory network model
   task automatic memory_edge();
-    bit silent;
-    silent = core_silent();
+    bit judged;
+    judged = core_judged();
 
     // read requests
-    if (mem_req_valid === 1'b1 && !silent) begin
+    if (mem_req_valid === 1'b1 && judged) begin
       int          id;
       logic [33:0] line;
       if ($isunknown({mem_req_id, mem_req_address}))
@@ -757,7 +773,7 @@ module vdb_tb;
     end
 
     // writebacks
-    if (mem_wb_valid === 1'b1 && !silent) begin
+    if (mem_wb_valid === 1'b1 && judged) begin
       logic [33:0] line;
       if ($isunknown({mem_wb_address, mem_wb_mask}))
         fail("unknown address or mask on a writeback");
@@ -806,7 +822,7 @@ module vdb_tb;
     fill_in_flight = -1;
 
     // fill credits from the dut
-    if (mem_fill_credit === 1'b1 && !silent) begin
+    if (mem_fill_credit === 1'b1 && judged) begin
       fill_credits++;
       if (fill_credits > FILL_CREDITS)
         fail("fill credit returned with no fill to match it");
@@ -1426,7 +1442,7 @@ module vdb_tb;
   // background traffic for the reset runs
   bit background_on = 0;
   bit background_pause = 0;
-  logic [33:0] background_base;
+  logic [33:0] background_base = '0;
 
   task automatic background_traffic();
     while (background_on) begin

@@ -16,12 +16,24 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # extra iterations, so less of each layer is held back for detailed routing.
 set_global_routing_layer_adjustment M2-$top_layer [env_or ROUTING_ADJUSTMENT 0.15]
 
-# global route, which stops on overflow
+# Global route, which stops on overflow. ROUTE_ALLOW_CONGESTION=1 keeps the
+# overflow after a set number of extra iterations and goes on to detailed
+# routing, for a first layout whose markers are then counted.
 set congestion $build_dir/congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+set congestion_options {}
+if {[env_or ROUTE_ALLOW_CONGESTION 0]} {
+    set congestion_options [list -allow_congestion -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 10]]
+}
+if {[catch {global_route -congestion_report_file $congestion -verbose {*}$congestion_options} message]} {
     write_checkpoint $build_dir/global_route_failed.odb
     error "global routing overflows, see $congestion: $message"
 }
+estimate_parasitics -global_routing
+
+# The port budgets count from a register picked at the mean clock arrival
+# when the SDC is read. Read before any parasitics, the pick was one whose
+# clock came late, and hold repair at the top aimed 70 ps short.
+load_constraints
 estimate_parasitics -global_routing
 puts "global route: [timing_summary]"
 

@@ -48,4 +48,28 @@ A global route of the clock-tree database without extra iterations (3 threads, 3
    M6             1897040        292988           15.44%            43 /  1 / 68098
    Total         16712204       3208341           19.20%            433 / 16 / 1206928
 
-The flow's global route with extra iterations was still removing overflow after seven iterations and 45 minutes. Routability-driven placement, which inflates cells where the estimated routing demand exceeds the supply, was then turned on for the top.
+The flow's global route with extra iterations was still removing overflow after 14 extra iterations and 100 minutes, and was stopped. FastRoute's extra iterations run on one thread here, at five to seven minutes each.
+
+Routability-driven placement
+----------------------------
+
+Routability-driven placement inflates cells where the estimated routing demand exceeds the supply. For the top it brought the placer's weighted congestion from 5.9 to 1.17 in ten rounds (it stops at its best round when it cannot reach 1.0), and the placed slack stayed positive (+16.7 ps). The same 30-second global route then gave 0.70 million units of overflow in place of 1.21 million.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3180975       1182043           37.16%            136 /  1 / 429555
+   M4             3010078        887467           29.48%            102 /  1 / 186549
+   M6             1897040        408942           21.56%            47 /  1 / 65129
+   Total         16712417       3458360           20.69%            300 / 16 / 698087
+
+The hot rows are still those just above the pins (206 to 209 um). 5,515 buffers stand within 3 um of the partitions' north edges: 3,871 from the placement's wire repair and 1,404 from its timing repair. They sit on the Steiner trees of nets from the partition pins, whose horizontal legs run along the pin row, so their wires run along it too.
+
+A trial that kept a band of 10.8 um over the pin edges free of cells, together with port buffers at the top, spread the logic over the whole strip. Its global placement ended at -2,004 ps and its detailed placement at -408.5 ps after repair, with 41,097 buffers from the wire repair, and the tap cells that the band covered failed the legality check. Neither change was kept. A cell-free band needs the taps removed under it, and a narrower band, before it is tried again.
+
+Hold at the ports
+-----------------
+
+After the tree, hold repair at the top inserted only 20 buffers and left -111 ps. The failing endpoints are registers that an input port drives directly (``lane_req_address[70]`` to ``group_queue.place_address[360]``), clocked about 200 ps after the mean arrival from which the port budgets count. The resizer inserts no hold delay on a net that an input port drives. On the clock-tree database, ``buffer_ports -inputs`` followed by hold repair cleared every hold miss with 567 buffers (+6.1 ps at both corners), for 32 ps of setup on the lane inputs (-44.6 to -76.5 ps). The port buffers are not yet in the flow, because the run that tried them together with the band cannot say which of the two broke its timing.
+
+The same probe showed that the pick of the reference register for the port budgets depends on when the SDC is read. Read before any parasitics, as at the start of the routing stage, the pick was a register clocked late, and hold looked 70 ps better than with the SDC read after the parasitics, as sign-off reads it. The routing stage now reads the SDC again once the global routes' parasitics exist.

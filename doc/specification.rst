@@ -10,6 +10,8 @@ Two revisions build from one checkout. ``base`` is the first release and ``prefe
 
 The RTL of both revisions is frozen at commit 453b7a0, after the first pass of every level to GDS. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and the commit that makes it states that reason.
 
+Since the freeze, one change has been made. Three assertions (in the tracker, the fill buffer and the pass issue) now wait for the first reset, because gate-level runs from random starts showed them judging the registers' power-up state. Synthesis drops assertions, so no logic changed. The line bank's netlist is the same byte for byte, while the tracker's and the top's come out of ABC with a different mapping of the same logic, so the layouts built before the change keep the netlists of 453b7a0.
+
 .. list-table::
    :header-rows: 1
 

@@ -1243,9 +1243,17 @@ module vdb_miss_tracker
         fill_bank_previous <= fill_bank;
     end
 
+    // assertions wait for the first reset, since the registers power up undefined
+    bit reset_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // the batch after an early done answers every load still waiting on the head
     always @(posedge core_clk) begin
-        if (core_rst_n && fill_finishing)
+        if (reset_seen && core_rst_n && fill_finishing)
             assert (fill_all_answered && !fill_merge && !fill_need_write);
     end
 

@@ -156,9 +156,17 @@ module vdb_top_fill_buffer
         end
     end
 
+    // assertions wait for the first reset, since the registers power up undefined
+    bit reset_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // the tracker never sees a dropped head, so it reports nothing for it
     always @(posedge core_clk) begin
-        if (core_rst_n && head_dropped)
+        if (reset_seen && core_rst_n && head_dropped)
             assert (!fill_done && !fill_dropped);
     end
 

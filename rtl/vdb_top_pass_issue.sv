@@ -464,10 +464,18 @@ module vdb_top_pass_issue
     assign store_load = access_store;
     assign store_place = access_place;
 
+    // assertions wait for the first reset, since the registers power up undefined
+    bit reset_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // the replay candidates assume that A reports the group of the pass in A, and serves a
     // leading part of its elements
     always @(posedge core_clk) begin
-        if (core_rst_n && result_valid) begin
+        if (reset_seen && core_rst_n && result_valid) begin
             assert (replay_place == (GROUP_QUEUE_DEPTH'(1) << result_group));
             assert ((result_served & ~replay_elements) == '0);
             for (int element = 1; element < ELEMENTS; element++)

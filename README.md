@@ -31,7 +31,7 @@ The simulation figures below come from the CI run of commit ce436da (RTL of 453b
 
 ## Status
 
-The RTL of both revisions is frozen at commit 453b7a0. A later change to `rtl/` needs a reason from a report, a review or a failing test, stated in its commit.
+The RTL of both revisions is frozen at commit 453b7a0. A later change to `rtl/` needs a reason from a report, a review or a failing test, stated in its commit. The one change since, a reset guard on three assertions after gate-level runs from random starts, changes no logic (Revisions and parameters in `doc/specification.rst`).
 
 Closed:
 - The specification, the interface, the constraints and the design review table, with every finding of the plan's review and of the second review covered by a named run or flow result.

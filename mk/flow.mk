@@ -12,6 +12,11 @@ vdb_top_DROUTE_END_ITER := 1
 # endpoint, five passes, without the last gasp
 vdb_miss_tracker_CTS_SETTINGS := CTS_REPAIR_TNS=0 CTS_MAX_PASSES=5 CTS_REPAIR_OPTIONS=-skip_last_gasp
 vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=5 ROUTE_REPAIR_OPTIONS=-skip_last_gasp
+
+# The top's global route still overflowed after 14 extra iterations of
+# about seven minutes each; after ten it keeps the overflow for detailed
+# routing, which takes about 15,000 units from routability-driven placement
+vdb_top_ROUTE_SETTINGS := ROUTE_ALLOW_CONGESTION=1 ROUTE_CONGESTION_ITERATIONS=10
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

@@ -25,9 +25,14 @@ set_dont_use [get_lib_cells */HB*]
 set density [dict get {vdb_line_bank 0.50 vdb_miss_tracker 0.65 vdb_top 0.45} $level]
 
 if {$step eq "global"} {
-    # Outputs get a buffer of known drive for the top. Inputs stay unbuffered,
-    # because a port buffer costs 20 to 60 ps of a boundary budget.
-    if {$level ne "vdb_top"} {
+    # A partition's outputs get a buffer of known drive for the top. Its
+    # inputs stay unbuffered, because a port buffer costs 20 to 60 ps of a
+    # boundary budget. The top's budgets are 400 ps and more, and hold
+    # repair inserts no delay on a net that an input port drives, so the
+    # top buffers both.
+    if {$level eq "vdb_top"} {
+        buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+    } else {
         buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
     }
 

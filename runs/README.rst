@@ -186,6 +186,36 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 60.7%
      - 588.38 x 284.85
+   * - ``vdb_top``
+     - base, partitions' final views, 81 um strip
+     - detailed placement
+     - -92.4
+     - -505.3
+     - -10.4
+     - n/a
+     - n/a
+     - 60.8%
+     - 588.38 x 284.85
+   * - ``vdb_top``
+     - base, 124.2 um strip
+     - clock tree; global route stopped
+     - -44.6
+     - -492.4
+     - -111.1
+     - 1,206,928 without extra iterations
+     - n/a
+     - 51.9%
+     - 588.38 x 328.05
+   * - ``vdb_top``
+     - base, 124.2 um strip, routability-driven placement
+     - global route with ten extra iterations, before repair
+     - -322.6
+     - -104,549
+     - -328.6
+     - 15,464
+     - n/a
+     - not measured
+     - 588.38 x 328.05
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 

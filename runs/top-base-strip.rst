@@ -53,7 +53,7 @@ The flow's global route with extra iterations was still removing overflow after 
 Routability-driven placement
 ----------------------------
 
-Routability-driven placement inflates cells where the estimated routing demand exceeds the supply. For the top it brought the placer's weighted congestion from 5.9 to 1.17 in ten rounds (it stops at its best round when it cannot reach 1.0), and the placed slack stayed positive (+16.7 ps). The same 30-second global route then gave 0.70 million units of overflow in place of 1.21 million.
+Routability-driven placement inflates cells where the estimated routing demand exceeds the supply. For the top it brought the placer's weighted congestion from 5.9 to 1.17 in 13 rounds (it keeps its best round when it cannot reach 1.0), and the placed slack stayed positive (+16.7 ps). The same 30-second global route then gave 0.70 million units of overflow in place of 1.21 million.
 
 .. code-block:: text
 
@@ -63,13 +63,48 @@ Routability-driven placement inflates cells where the estimated routing demand e
    M6             1897040        408942           21.56%            47 /  1 / 65129
    Total         16712417       3458360           20.69%            300 / 16 / 698087
 
-The hot rows are still those just above the pins (206 to 209 um). 5,515 buffers stand within 3 um of the partitions' north edges: 3,871 from the placement's wire repair and 1,404 from its timing repair. They sit on the Steiner trees of nets from the partition pins, whose horizontal legs run along the pin row, so their wires run along it too.
+The picture of this placement is ``pictures/vdb_top_base_strip_placed.png``. After the tree and repair, the flow's own report in func mode read -82.7 ps of setup and -82.6 ps (slow) and -60.6 ps (fast) of hold.
+
+The routing stage then ran the global route with ten extra iterations on 8 threads (``ROUTE_ALLOW_CONGESTION=1``). It took 50 minutes, while other runs shared the machine, and left 15,464 units of overflow, with at most 13 horizontal and 10 vertical in one gcell. The detours lengthened the wires from 1.97 to 3.03 million um, and the estimate on the global routes read -322.6 ps of setup and -319.4 ps (slow) and -328.6 ps (fast) of hold before repair.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3180975        982592           30.89%            4 /  0 / 11490
+   M4             3010078       1005113           33.39%            5 /  1 / 2619
+   M6             1897040        515777           27.19%            3 /  0 / 645
+   Total         16712417       4878080           29.19%            13 / 10 / 15464
+
+In the 30-second route without extra iterations, the hot rows were still those just above the pins (206 to 209 um). 5,515 buffers stand within 3 um of the partitions' north edges: 3,871 from the placement's wire repair and 1,404 from its timing repair. They sit on the Steiner trees of nets from the partition pins, whose horizontal legs run along the pin row, so their wires run along it too.
 
 A trial that kept a band of 10.8 um over the pin edges free of cells, together with port buffers at the top, spread the logic over the whole strip. Its global placement ended at -2,004 ps and its detailed placement at -408.5 ps after repair, with 41,097 buffers from the wire repair, and the tap cells that the band covered failed the legality check. Neither change was kept. A cell-free band needs the taps removed under it, and a narrower band, before it is tried again.
 
 Hold at the ports
 -----------------
 
-After the tree, hold repair at the top inserted only 20 buffers and left -111 ps. The failing endpoints are registers that an input port drives directly (``lane_req_address[70]`` to ``group_queue.place_address[360]``), clocked about 200 ps after the mean arrival from which the port budgets count. The resizer inserts no hold delay on a net that an input port drives. On the clock-tree database, ``buffer_ports -inputs`` followed by hold repair cleared every hold miss with 567 buffers (+6.1 ps at both corners), for 32 ps of setup on the lane inputs (-44.6 to -76.5 ps). The port buffers are not yet in the flow, because the run that tried them together with the band cannot say which of the two broke its timing.
+After the tree, hold repair at the top inserted only 20 buffers and left -111 ps. The failing endpoints are registers that an input port drives directly (``lane_req_address[70]`` to ``group_queue.place_address[360]``), clocked about 200 ps after the mean arrival from which the port budgets count. The resizer inserts no hold delay on a net that an input port drives. On the clock-tree database, ``buffer_ports -inputs`` followed by hold repair cleared every hold miss with 567 buffers (+6.1 ps at both corners), for 32 ps of setup on the lane inputs (-44.6 to -76.5 ps). A further run on the same floorplan, routability-driven, with port buffers and without the band, settled which change had broken the band trial's timing. Its global placement ended at -30.8 ps, against -33.7 ps without port buffers, so the band was the cause. Its placement came to +22.2 ps after repair, and after the tree hold repair inserted 3,395 buffers in place of a few dozen. The flow now buffers the top's ports, 1,083 inputs and 1,004 outputs. That run's netlist came from the RTL with the assertion guards, whose mapping differs slightly (30,094 cells at synthesis against 30,181).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree and repair, func mode, flow estimate
+     - Routability-driven
+     - Routability-driven, port buffers
+   * - Setup WNS / TNS, slow (ps)
+     - -82.7 / -967.3
+     - -21.5 / -86.8
+   * - Hold WNS / TNS, slow (ps)
+     - -82.6 / -10,839.7
+     - -88.0 / -1,966.1
+   * - Hold WNS / TNS, fast (ps)
+     - -60.6 / -14,832.6
+     - -83.2 / -3,960.0
+
+The worst hold endpoints left are scan inputs of the memory port registers (``mem_wb_data[222]/SI``) and group queue addresses. The run with port buffers was not taken into global routing.
 
 The same probe showed that the pick of the reference register for the port budgets depends on when the SDC is read. Read before any parasitics, as at the start of the routing stage, the pick was a register clocked late, and hold looked 70 ps better than with the SDC read after the parasitics, as sign-off reads it. The routing stage now reads the SDC again once the global routes' parasitics exist.
+
+Repair after the global route
+-----------------------------
+
+The wire repair that follows the global route runs inside an incremental route. Each repeater it inserts asks for the new nets' parasitics, and with overflow left in the grid the router first searches the nets near every congested gcell (``FastRouteCore::getCongestionNets``, seen in a stack sample of the running job). The repair had shown no progress line after more than an hour, so no detailed routing, GDS or sign-off of the top was reached in this run. Repair at this stage needs either a route without overflow or a repair outside the incremental route.

@@ -114,7 +114,7 @@ The project's target script on that run's clock-tree database (``make targets-vd
    core_clk at 10883 flops: insertion 606.5 to 840.9 ps, mean 703.6 ps, skew 234.4 ps
    u_line_bank_2   core_clk pin 506.5 ps + own insertion 254.1 ps, 57.0 ps from the top's flops
 
-The other partitions' registers are clocked within 7 ps of the top's mean. The script times setup at -205.3 ps in place of the flow's -21.5 ps, since it reads the SDC before the placement parasitics exist, and this difference was not examined further.
+The other partitions' registers are clocked within 7 ps of the top's mean. The script times setup at -205.3 ps against the flow's -21.5 ps. It reads the SDC before the placement parasitics exist, which may account for part of the difference; this was not examined further.
 
 The same probe showed that the pick of the reference register for the port budgets depends on when the SDC is read. Read before any parasitics, as at the start of the routing stage, the pick was a register clocked late, and hold looked 70 ps better than with the SDC read after the parasitics, as sign-off reads it. The routing stage now reads the SDC again once the global routes' parasitics exist.
 

@@ -454,3 +454,34 @@ Resets and clocks
 ``core_rst_n`` and ``fabric_rst_n`` each pass a two-flop synchronizer of plain scan flops in their domain, and every flop resets synchronously from its output. The top passes its synchronized core reset to the partitions as their ``core_rst_n``. ``fabric_clk`` reaches only the AHB subordinate and its side of the handshake.
 
 The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` through a four-phase request and acknowledge handshake. Address, write data and direction are held in registers that no reset clears and that change only while request and acknowledge are both low. The read data returns in a register of the core domain that changes only while the acknowledge is low. The fabric side's acknowledge synchronizer resets to busy, so after a fabric reset the first transfer waits until the core side has dropped its acknowledge. The core side's reset state is synchronized into the fabric domain to answer ERROR during a core reset.
+
+Floorplan
+---------
+
+The top is 590.54 x 330.21 um, with a core of 588.38 x 328.05 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 204.93 um. A 21.6 um column at the west end holds the AHB subordinate, the synchronizers and the scan connections. The channels between partitions are 8.64 um and carry only taps and a few buffers. A south margin of 8.64 um and an east margin of 8.64 um close the row.
+
+Above the row, a strip 124.2 um tall holds the top's own logic. Its height is set by routing, not by cells. Over the partitions only M7 is open to the top, and it runs vertically, so every horizontal wire of the top runs in the strip. About 3,700 nets cross the strip beside the tracker at placement, and the strip gives about 5,700 horizontal tracks on M2, M4 and M6 after straps. The top's lane and memory pins are on the north edge and its AHB, clock, reset and scan pins on the west edge, in the order that the integration notes give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Contents
+   * - ``vdb_line_bank``
+     - 99.58 x 195.21
+     - 97.42 x 193.05
+     - Eight column SRAMs in two stacks of four down the west and east edges, the west stack mirrored so that every SRAM pin faces the central channel. The two tag SRAMs at the north end of the channel, pins facing each other across the lookup logic. The state flops in the channel.
+   * - ``vdb_miss_tracker``
+     - 124.96 x 125.01
+     - 122.80 x 122.85
+     - Standard cells only. The prefetch revision sets the size.
+   * - ``vdb_top``
+     - 590.54 x 330.21
+     - 588.38 x 328.05
+     - The partitions, the west column and the strip.
+
+Every partition pin is on its north edge, on M3 and M5. A line bank's pins run in column order along the whole edge, each column group interleaving its fill and victim bits with an eighth of the element and read data, and the lookup and command pins in the middle over the tag SRAMs.
+
+Routing layers are M2 to M6 in the partitions and M2 to M7 at the top. The partitions have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with their supply pins on M6, and macro grids that reach the SRAMs' M4 rails with M5 straps at twice the density. The top adds M7 straps at 10.8 um and M8 and M9 straps at 21.6 um, joins the partitions' M6 pins through M7, and has its supply pins on M9.

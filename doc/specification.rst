@@ -458,7 +458,7 @@ The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` thro
 Floorplan
 ---------
 
-The top is 590.54 x 330.21 um, with a core of 588.38 x 328.05 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 204.93 um. A 21.6 um column at the west end holds the AHB subordinate, the synchronizers and the scan connections. The channels between partitions are 8.64 um and carry only taps and a few buffers. A south margin of 8.64 um and an east margin of 8.64 um close the row.
+The top is 590.54 x 330.21 um, with a core of 588.38 x 328.05 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 204.93 um. A 21.6 um column at the west end holds the AHB subordinate, the synchronizers and the scan connections. The channels between partitions are 8.64 um and hold only taps and a few hundred buffers. A south margin of 8.64 um and an east margin of 8.64 um close the row.
 
 Above the row, a strip 124.2 um tall holds the top's own logic. Its height is set by routing, not by cells. Over the partitions only M7 is open to the top, and it runs vertically, so every horizontal wire of the top runs in the strip. About 3,700 nets cross the strip beside the tracker at placement, and the strip gives about 5,700 horizontal tracks on M2, M4 and M6 after straps. The top's lane and memory pins are on the north edge and its AHB, clock, reset and scan pins on the west edge, in the order that the integration notes give.
 

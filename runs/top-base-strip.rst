@@ -114,6 +114,16 @@ The project's target script on that run's clock-tree database (``make targets-vd
    core_clk at 10883 flops: insertion 606.5 to 840.9 ps, mean 703.6 ps, skew 234.4 ps
    u_line_bank_2   core_clk pin 506.5 ps + own insertion 254.1 ps, 57.0 ps from the top's flops
 
+A global route of the same clock-tree database outside the flow (12 threads, ten extra iterations, no repair) took 92 minutes, in two rounds of extra iterations, and left 9,909 units of overflow, against 15,464 without port buffers. The estimate on its routes, read in the flow's mode before any repair, was -656.1 ps of setup and -237.8 ps (slow) and -290.8 ps (fast) of hold. Its detailed routing had not ended when this record was written.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3181532       1080792           33.97%            5 /  1 / 8460
+   M4             3010078        987857           32.82%            4 /  0 / 224
+   M6             1897040        402860           21.24%            2 /  1 / 425
+   Total         16712974       4844206           28.98%            14 / 11 / 9909
+
 The other partitions' registers are clocked within 7 ps of the top's mean. The script times setup at -205.3 ps against the flow's -21.5 ps. It reads the SDC before the placement parasitics exist, which may account for part of the difference; this was not examined further.
 
 The same probe showed that the pick of the reference register for the port budgets depends on when the SDC is read. Read before any parasitics, as at the start of the routing stage, the pick was a register clocked late, and hold looked 70 ps better than with the SDC read after the parasitics, as sign-off reads it. The routing stage now reads the SDC again once the global routes' parasitics exist.

@@ -177,7 +177,7 @@ G also reads tracker outputs in the cycle in which they change: the pass results
 Registered partition ports
 --------------------------
 
-Every other partition port has a top register or the west column at its far end. Its delay is the part outside the partition, rounded up to 10 ps, and the partition keeps the rest of the cycle. The fill head is the exception: in the tracker, fill_id selects among all 40 entries before the completion and answer registers, which took 100 ps more than its share in the first placements, so the top keeps its few fill head registers within 150 um of the tracker's fill pins and the tracker gets the 100 ps.
+Every other partition port has a top register or a west port's synchronizer at its far end. Its delay is the part outside the partition, rounded up to 10 ps, and the partition keeps the rest of the cycle. The fill head is the exception: in the tracker, fill_id selects among all 40 entries before the completion and answer registers, which took 100 ps more than its share in the first placements, so the top keeps its few fill head registers within 150 um of the tracker's fill pins and the tracker gets the 100 ps.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ Every other partition port has a top register or the west column at its far end.
      - 400
    * - Both
      - ``core_rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
-     - top port or synchronizer 100, wire from the west column 350
+     - top port or synchronizer 100, wire from the west end of the strip 350
      - 450
 
 ``bank_id`` is tied at the top. It is timed like the store data instead of being excepted, which costs the bank nothing. A partition's ``core_rst_n`` comes from the top's core reset synchronizer and is an ordinary synchronous input.

@@ -6,7 +6,7 @@ Integration notes
 Placement and pins
 ------------------
 
-The lane and memory pins lie on the north edge in the spine's bit order: the lane request and response pins in the centre above the miss tracker, the memory request pins beside them, and the fill and writeback data bits interleaved bit by bit over the rest of the edge. AHB, clocks, resets and scan pins lie on the west edge. The pin order is written by the project's floorplan scripts and is part of the hand-off.
+The lane and memory pins lie on the north edge in the spine's bit order: the lane request and response pins in the centre above the miss tracker, the memory request pins beside them, and the fill and writeback data bits interleaved bit by bit over the rest of the edge. AHB, clocks, resets and scan pins lie on the west edge, between the partitions' north edges and the top of the core. The pin order is written by the project's floorplan scripts and is part of the hand-off.
 
 Routing of the block uses M1 to M7. M8 and M9 carry the block's power straps, and the chip's grid must connect to them from above.
 

@@ -458,9 +458,9 @@ The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` thro
 Floorplan
 ---------
 
-The top is 590.54 x 330.21 um, with a core of 588.38 x 328.05 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 204.93 um. A 21.6 um column at the west end holds the AHB subordinate, the synchronizers and the scan connections. The channels between partitions are 8.64 um and hold only taps and a few hundred buffers. A south margin of 8.64 um and an east margin of 8.64 um close the row.
+The top is 590.54 x 330.21 um, with a core of 588.38 x 328.05 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 204.93 um. A west column of 21.6 um, channels of 8.64 um between the partitions, and south and east margins of 8.64 um surround the row. These have no placement rows, so every cell of the top stands in the strip. Over the partitions the top has no horizontal layer, and a buffer placed in a channel was joined to its neighbours straight across a line bank.
 
-Above the row, a strip 124.2 um tall holds the top's own logic. Its height is set by routing, not by cells. Over the partitions only M7 is open to the top, and it runs vertically, so every horizontal wire of the top runs in the strip. About 3,700 nets cross the strip beside the tracker at placement, and the strip gives about 5,700 horizontal tracks on M2, M4 and M6 after straps. The top's lane and memory pins are on the north edge and its AHB, clock, reset and scan pins on the west edge, in the order that the integration notes give.
+Above the row, a strip 124.2 um tall holds the top's own logic. Its height is set by routing, not by cells. Over the partitions only M7 is open to the top, and it runs vertically, so every horizontal wire of the top runs in the strip. About 3,700 nets cross the strip beside the tracker at placement, and the strip gives about 5,700 horizontal tracks on M2, M4 and M6 after straps. The top's lane and memory pins are on the north edge and its AHB, clock, reset and scan pins on the west edge beside the strip, in the order that the integration notes give.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +480,7 @@ Above the row, a strip 124.2 um tall holds the top's own logic. Its height is se
    * - ``vdb_top``
      - 590.54 x 330.21
      - 588.38 x 328.05
-     - The partitions, the west column and the strip.
+     - The partitions in one row and the strip above them, which holds every top cell.
 
 Every partition pin is on its north edge, on M3 and M5. A line bank's pins run in column order along the whole edge, each column group interleaving its fill and victim bits with an eighth of the element and read data, and the lookup and command pins in the middle over the tag SRAMs.
 

@@ -52,3 +52,14 @@ foreach name $row {
     place_macro -macro_name $name -location [list $x $y] -orientation R0
     set x [expr {$x + $width + $channel}]
 }
+
+# The top's cells stay in the strip. Below it, the channels, the west column
+# and the margins are open only vertically, so a repair buffer placed there
+# joins its neighbours across a partition, where the top has no horizontal
+# layer. The rows there are removed before the taps go in.
+set strip_floor [expr {round($row_top * $units)}]
+foreach site_row [$block getRows] {
+    if {[[$site_row getBBox] yMax] <= $strip_floor} {
+        odb::dbRow_destroy $site_row
+    }
+}

@@ -56,4 +56,8 @@ set scan_out [port_bits scan_out]
 foreach input $scan_in output $scan_out {
     lappend west $input $output
 }
-spread_pins [lreverse $west] west {M4 M6} [expr {[$core yMin] / double($units)}] [expr {[$core yMax] / double($units)}]
+# Only beside the strip: over the partitions no horizontal layer is open to
+# the top, and pins beside the row left 60 nets whose repair buffers stood in
+# the channels, joined straight across the line banks (8,401 of the 9,909
+# units of global-route overflow on the port-buffered clock-tree database).
+spread_pins [lreverse $west] west {M4 M6} [expr {[$tracker yMax] / double($units) + $macro_halo_y}] [expr {[$core yMax] / double($units)}]

@@ -37,21 +37,37 @@ load_constraints
 estimate_parasitics -global_routing
 puts "global route: [timing_summary]"
 
+# Overflow kept by ROUTE_ALLOW_CONGESTION is counted from the report.
+set overflow_markers 0
+if {[file exists $congestion]} {
+    set input [open $congestion]
+    set overflow_markers [regexp -all -line {^violation type:} [read $input]]
+    close $input
+}
+
 # Repair with the routes' parasitics, under the placement's fanout limit.
-# Moved and new cells are routed again incrementally.
-set_max_fanout 24 [current_design]
-set hold_margin [env_or HOLD_MARGIN_PS 6]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns [env_or ROUTE_REPAIR_TNS 100] \
-    -max_passes [env_or ROUTE_MAX_PASSES 10] {*}[env_or ROUTE_REPAIR_OPTIONS ""]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-set global_summary [timing_summary]
-puts "global route repaired: $global_summary"
+# Moved and new cells are routed again incrementally. With overflow left,
+# every repeater made the incremental router search the nets of each
+# congested gcell, and one repair had printed nothing after an hour, so the
+# repair is then skipped and said so in the summary.
+if {$overflow_markers} {
+    set global_summary "not repaired: $overflow_markers congestion markers left; [timing_summary]"
+    puts "WARNING: global route $global_summary"
+} else {
+    set_max_fanout 24 [current_design]
+    set hold_margin [env_or HOLD_MARGIN_PS 6]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 5 -repair_tns [env_or ROUTE_REPAIR_TNS 100] \
+        -max_passes [env_or ROUTE_MAX_PASSES 10] {*}[env_or ROUTE_REPAIR_OPTIONS ""]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    set global_summary [timing_summary]
+    puts "global route repaired: $global_summary"
+}
 write_guides $build_dir/route.guide
 write_checkpoint $build_dir/global_route.odb
 

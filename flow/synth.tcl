@@ -52,6 +52,16 @@ if {[llength $hard_blocks]} {
 # macros and clock gates stay as instantiated
 setattr -set keep 1 t:fakeram* t:ICGx*
 
+# Unpacked arrays reach synth as memories, whose passes pack words together and
+# renumber the bits. Mapping them to flops first keeps the RTL's word and bit in
+# every flop name, which the equivalence check pairs registers by.
+memory_map
+
+# The tracker's place head is one-hot and its index is encoded from it, so
+# head[4] and head_index[2] have equal next states and opt_merge would keep one
+# flop for both. The RTL check cannot pair that merge, so both stay.
+setattr -set keep 1 w:u_places.head w:u_places.head_index %u %ci1:+\[Q\] t:\$*dff* %i
+
 # generic synthesis: Booth multipliers and Kogge-Stone carries in place of
 # the kit's adder cells, with ABC left until the flops are mapped. FSM
 # extraction is off, since it ran for over ten minutes on the tracker's request

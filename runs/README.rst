@@ -241,5 +241,6 @@ Records:
 - ``top-base-trial-routing.rst``: the top with views from the partitions' trees, to its clock tree and an overflowing global route
 - ``top-base-strip.rst``: the cause of the top's overflow, the strip raised to 124.2 um, and routability-driven placement
 - ``partition-gatesim.rst``: gate-level simulation of the partitions, its cause and fix, and the partitions' whole sign-off runs after it
+- ``tracker-rtl-proof.rst``: why sign-off's RTL proof failed on the tracker, and the synthesis change that passes it
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

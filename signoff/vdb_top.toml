@@ -1,6 +1,7 @@
 include = "signoff/vdb_top.limits.toml"
 name = "vdb_top-$revision"
 design = "designs/vdb_top_$revision.json"
+patience = 3
 
 [vars]
 revision = "base"

@@ -4,86 +4,101 @@ set ::clock_tree_built 1
 
 # ROUTE_CHECKS_ONLY=1 reruns only the checks on the saved routed database.
 if {![env_or ROUTE_CHECKS_ONLY 0]} {
-load_checkpoint $::env(INPUT_DB)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set tech [$block getTech]
+# ROUTE_DETAIL_ONLY=1 starts again from the global route that this stage
+# saved, for a detailed route stopped before its end.
+if {![env_or ROUTE_DETAIL_ONLY 0]} {
+    load_checkpoint $::env(INPUT_DB)
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    set tech [$block getTech]
 
-# layers from the floorplan, whose top layer is the level's limit
-set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The platform's 0.25 left the line bank's channel overflowing after 30
-# extra iterations, so less of each layer is held back for detailed routing.
-set_global_routing_layer_adjustment M2-$top_layer [env_or ROUTING_ADJUSTMENT 0.15]
+    # layers from the floorplan, whose top layer is the level's limit
+    set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    # The platform's 0.25 left the line bank's channel overflowing after 30
+    # extra iterations, so less of each layer is held back for detailed routing.
+    set_global_routing_layer_adjustment M2-$top_layer [env_or ROUTING_ADJUSTMENT 0.15]
 
-# Global route, which stops on overflow. ROUTE_ALLOW_CONGESTION=1 keeps the
-# overflow after a set number of extra iterations and goes on to detailed
-# routing, for a first layout whose markers are then counted.
-set congestion $build_dir/congestion.rpt
-set congestion_options {}
-if {[env_or ROUTE_ALLOW_CONGESTION 0]} {
-    set congestion_options [list -allow_congestion -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 10]]
-}
-if {[catch {global_route -congestion_report_file $congestion -verbose {*}$congestion_options} message]} {
-    write_checkpoint $build_dir/global_route_failed.odb
-    error "global routing overflows, see $congestion: $message"
-}
-estimate_parasitics -global_routing
-
-# The port budgets count from a register picked at the mean clock arrival
-# when the SDC is read. Read before any parasitics, the pick was one whose
-# clock came late, and hold repair at the top aimed 70 ps short.
-load_constraints
-estimate_parasitics -global_routing
-puts "global route: [timing_summary]"
-
-# Overflow kept by ROUTE_ALLOW_CONGESTION is counted from the report.
-set overflow_markers 0
-if {[file exists $congestion]} {
-    set input [open $congestion]
-    set overflow_markers [regexp -all -line {^violation type:} [read $input]]
-    close $input
-}
-
-# Repair with the routes' parasitics, under the placement's fanout limit.
-# Moved and new cells are routed again incrementally. With overflow left,
-# every repeater made the incremental router search the nets of each
-# congested gcell, and one repair had printed nothing after an hour, so the
-# repair is then skipped and said so in the summary.
-if {$overflow_markers} {
-    set global_summary "not repaired: $overflow_markers congestion markers left; [timing_summary]"
-    puts "WARNING: global route $global_summary"
-} else {
-    set_max_fanout 24 [current_design]
-    set hold_margin [env_or HOLD_MARGIN_PS 6]
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 5 -repair_tns [env_or ROUTE_REPAIR_TNS 100] \
-        -max_passes [env_or ROUTE_MAX_PASSES 10] {*}[env_or ROUTE_REPAIR_OPTIONS ""]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
-    global_connect
+    # Global route, which stops on overflow. ROUTE_ALLOW_CONGESTION=1 keeps the
+    # overflow after a set number of extra iterations and goes on to detailed
+    # routing, for a first layout whose markers are then counted.
+    set congestion $build_dir/congestion.rpt
+    set congestion_options {}
+    if {[env_or ROUTE_ALLOW_CONGESTION 0]} {
+        set congestion_options [list -allow_congestion -congestion_iterations [env_or ROUTE_CONGESTION_ITERATIONS 10]]
+    }
+    if {[catch {global_route -congestion_report_file $congestion -verbose {*}$congestion_options} message]} {
+        write_checkpoint $build_dir/global_route_failed.odb
+        error "global routing overflows, see $congestion: $message"
+    }
     estimate_parasitics -global_routing
-    set global_summary [timing_summary]
-    puts "global route repaired: $global_summary"
-}
-write_guides $build_dir/route.guide
-write_checkpoint $build_dir/global_route.odb
 
-# slow corner setup at global route, in func mode
-set ::env(SIGNOFF_MODE) func
-load_constraints
-estimate_parasitics -global_routing
-set report $build_dir/global_route_timing.txt
-set file [open $report w]
-puts $file "$level $revision after global route, func mode, parasitics estimated from the routes"
-puts $file [timing_summary]
-close $file
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report
-report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
-foreach corner {slow fast} {
-    report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $report
+    # The port budgets count from a register picked at the mean clock arrival
+    # when the SDC is read. Read before any parasitics, the pick was one whose
+    # clock came late, and hold repair at the top aimed 70 ps short.
+    load_constraints
+    estimate_parasitics -global_routing
+    puts "global route: [timing_summary]"
+
+    # Overflow kept by ROUTE_ALLOW_CONGESTION is counted from the report.
+    set overflow_markers 0
+    if {[file exists $congestion]} {
+        set input [open $congestion]
+        set overflow_markers [regexp -all -line {^violation type:} [read $input]]
+        close $input
+    }
+
+    # Repair with the routes' parasitics, under the placement's fanout limit.
+    # Moved and new cells are routed again incrementally. With overflow left,
+    # every repeater made the incremental router search the nets of each
+    # congested gcell, and one repair had printed nothing after an hour, so the
+    # repair is then skipped and said so in the summary.
+    if {$overflow_markers} {
+        set global_summary "not repaired: $overflow_markers congestion markers left; [timing_summary]"
+        puts "WARNING: global route $global_summary"
+    } else {
+        set_max_fanout 24 [current_design]
+        set hold_margin [env_or HOLD_MARGIN_PS 6]
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup -setup_margin 5 -repair_tns [env_or ROUTE_REPAIR_TNS 100] \
+            -max_passes [env_or ROUTE_MAX_PASSES 10] {*}[env_or ROUTE_REPAIR_OPTIONS ""]
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+        global_connect
+        estimate_parasitics -global_routing
+        set global_summary [timing_summary]
+        puts "global route repaired: $global_summary"
+    }
+    write_guides $build_dir/route.guide
+    write_checkpoint $build_dir/global_route.odb
+
+    # slow corner setup at global route, in func mode
+    set ::env(SIGNOFF_MODE) func
+    load_constraints
+    estimate_parasitics -global_routing
+    set report $build_dir/global_route_timing.txt
+    set file [open $report w]
+    puts $file "$level $revision after global route, func mode, parasitics estimated from the routes"
+    puts $file [timing_summary]
+    close $file
+    report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report
+    report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
+    foreach corner {slow fast} {
+        report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $report
+    }
+} else {
+    load_checkpoint [require_file $build_dir/global_route.odb]
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    set tech [$block getTech]
+    set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    read_guides [require_file $build_dir/route.guide]
+    set input [open [require_file $build_dir/global_route_timing.txt]]
+    set global_summary "from the saved global route, [lindex [split [read $input] \n] 1]"
+    close $input
 }
 
 # Antenna repair needs a diode cell. ASAP7 states no antenna rules, so the

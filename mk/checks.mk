@@ -53,7 +53,9 @@ FLAT_PARASITICS ?= signoff
 flat_revision = $(call flow_revision,$(1))
 flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(call flow_dir,$(1))/final.v)
 flat_signoff_name = $(if $(filter vdb_line_bank,$(1)),$(1),$(1)-$(call flow_revision,$(1)))
-flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(if $(filter flow,$(FLAT_PARASITICS)),$(call flow_dir,$(1))/final.spef,build/signoff/$(call flat_signoff_name,$(1))/parasitics/$(2).spef))
+# sign-off names its extractions after the kit's corners
+flat_signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(1)))
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(if $(filter flow,$(FLAT_PARASITICS)),$(call flow_dir,$(1))/final.spef,build/signoff/$(call flat_signoff_name,$(1))/parasitics/$(call flat_signoff_corner,$(2)).spef))
 flat_parasitics = $(if $(filter none,$(FLAT_PARASITICS)),none,$(foreach level,$(CHECKS_LEVELS),$(level) $(call flat_spef,$(level),$(1))))
 
 .PHONY: flat-timing

@@ -6,7 +6,8 @@ NUM_THREADS ?= 4
 DROUTE_END_ITER ?= 30
 vdb_line_bank_DROUTE_END_ITER := 1
 vdb_miss_tracker_DROUTE_END_ITER := 0
-vdb_top_DROUTE_END_ITER := 1
+# the top's second iteration had done 10% of its work in 18 minutes
+vdb_top_DROUTE_END_ITER := 0
 
 # setup repair after the clock tree on the miss tracker: only the worst
 # endpoint, five passes, without the last gasp

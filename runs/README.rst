@@ -216,6 +216,36 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - not measured
      - 588.38 x 328.05
+   * - ``vdb_top``
+     - base, west pins beside the strip, no repair after the tree
+     - final, one routing iteration, GDS
+     - -477.4
+     - -243,095
+     - -351.5
+     - 830
+     - 43,034
+     - 53.4%
+     - 588.38 x 328.05
+   * - ``vdb_miss_tracker``
+     - prefetch, retimed, RTL 74ff881
+     - clock tree
+     - -132.8
+     - -76,835
+     - -84.2
+     - n/a
+     - n/a
+     - 57.8% placed
+     - 122.80 x 122.85
+   * - ``vdb_top``
+     - prefetch, west pins beside the strip, tracker views from its tree
+     - detailed placement
+     - -81.6
+     - -1,308.5
+     - +7.4 before repair
+     - n/a
+     - n/a
+     - 53.0%
+     - 588.38 x 328.05
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -241,6 +271,8 @@ Records:
 - ``top-base-trial-routing.rst``: the top with views from the partitions' trees, to its clock tree and an overflowing global route
 - ``top-base-strip.rst``: the cause of the top's overflow, the strip raised to 124.2 um, and routability-driven placement
 - ``partition-gatesim.rst``: gate-level simulation of the partitions, its cause and fix, and the partitions' whole sign-off runs after it
+- ``top-base-first-gds.rst``: the overflow over the line banks and its cause, the top's routing, GDS, whole sign-off run and flat timing
+- ``top-prefetch-strip.rst``: the prefetch tracker to its clock tree and the prefetch top placed on the strip floorplan
 - ``tracker-rtl-proof.rst``: why sign-off's RTL proof failed on the tracker, and the synthesis change that passes it
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

@@ -115,6 +115,8 @@ The whole ``signoff run signoff/vdb_top.toml`` ran at commit d387c2e on 8 jobs. 
    * - structure
      - 36 input bits that the logic never reads (``haddr[1:0]``, ``htrans[0]`` and AHB write data bits among them), not yet listed as allowed
 
+The run was stopped in its DRC after 6 of the deck's 320 windows had finished in 15 minutes on 8 jobs, about ten hours for all, so LVS never started. A separate run of routing, clocks, levels and record (``--only``) had finished none of them after 26 minutes and was stopped at the end of the session. These six checks are not judged.
+
 Flat timing of the whole hierarchy (``make flat-timing``, each level's final netlist with sign-off's extraction, one corner a session, about 10 minutes each) agrees with the top's own figures: setup -478.9 ps and hold -351.4 ps at the slow corner, and setup -220.2 ps and hold -335.3 ps at the fast one. The partitions' registers are clocked from 86 ps before to 122 ps after the top's mean at the slow corner, which the top's views cannot show.
 
 .. code-block:: text

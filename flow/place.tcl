@@ -51,6 +51,59 @@ if {$step eq "global"} {
     write_checkpoint $::env(OUTPUT_DB)
 
 } elseif {$step eq "detail"} {
+    # Puts a buffer beside the driver of each net whose driver is a weak
+    # (xp) gate and whose pins span a half-perimeter of min_um or more.
+    proc buffer_weak_drivers {block min_um buffer_cell} {
+        set dbu [$block getDbUnitsPerMicron]
+        set nets {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+                continue
+            }
+            set driver ""
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                lassign [$iterm getAvgXY] ok x y
+                if {!$ok} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend xs $x
+                lappend ys $y
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+            if {$driver eq "" || [llength $xs] < 2} {
+                continue
+            }
+            set master [[$driver getInst] getMaster]
+            if {[$master isBlock] || ![regexp {xp[0-9]+_ASAP7} [$master getName]]} {
+                continue
+            }
+            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            if {$span >= $min_um} {
+                lassign [[$driver getInst] getLocation] x y
+                lappend nets [list [$net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+        set count 0
+        foreach entry $nets {
+            lassign $entry name x y
+            insert_buffer -net $name -buffer_cell $buffer_cell -location [list $x $y] \
+                -buffer_name driver_buffer_$count -net_name driver_net_$count
+            incr count
+        }
+        puts "driver buffers on weak gates' long nets: $count"
+        estimate_parasitics -placement
+    }
+
     detailed_placement
     write_checkpoint $build_dir/detail_place.odb
 
@@ -65,6 +118,18 @@ if {$step eq "global"} {
     # top's global route kept 3,072 units of overflow in the pin band, where
     # it had kept none.
     if {$level eq "vdb_top"} {
+        set_max_transition 150 [current_design]
+    }
+    # On the line bank, long nets from weak gates (the xp sizes) get a strong
+    # driver beside the gate before repair_design, and the repair then works
+    # to 150 ps. Liberty's 320 ps alone let such gates drive long wires
+    # slowly: the final layout's worst path ended on an SRAM pin at 358 ps of
+    # slew. On one placement, the driver buffers (260 nets of 30 um or more)
+    # and the 150 ps limit ended setup repair at -4.2 ps (TNS -4.2 ps),
+    # against -12.5 ps (TNS -239.2 ps) with Liberty's limit alone.
+    set driven_length [dict get {vdb_line_bank 30 vdb_miss_tracker {} vdb_top {}} $level]
+    if {$driven_length ne ""} {
+        buffer_weak_drivers $block $driven_length BUFx6f_ASAP7_75t_L
         set_max_transition 150 [current_design]
     }
     repair_design

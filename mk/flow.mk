@@ -9,10 +9,10 @@ NUM_THREADS ?= 4
 # 20,995, 5,622, 5,066, 492 and 20 markers. The tracker's first iteration
 # had reached 80% after 97 minutes on 5 threads, and the line bank's second
 # took 1.75 times as long as its first, so the tracker still stops after one.
-# The line bank's fifth iteration was short enough that more would pay; its
-# bound stays at the layout's until a run shows where the count ends.
+# The line bank's fifth iteration was short enough that more would pay, so
+# it may now run eight.
 DROUTE_END_ITER ?= 30
-vdb_line_bank_DROUTE_END_ITER := 4
+vdb_line_bank_DROUTE_END_ITER := 7
 vdb_miss_tracker_DROUTE_END_ITER := 0
 # the top's second iteration had done 10% of its work in 18 minutes
 vdb_top_DROUTE_END_ITER := 0
@@ -20,6 +20,11 @@ vdb_top_DROUTE_END_ITER := 0
 # setup repair after the clock tree on the miss tracker: only the worst
 # endpoint, five passes, without the last gasp
 vdb_miss_tracker_CTS_SETTINGS := CTS_REPAIR_TNS=0 CTS_MAX_PASSES=5 CTS_REPAIR_OPTIONS=-skip_last_gasp
+# The line bank's setup repair keeps its buffers: at global route the
+# unbuffering move took out 92 of them, among them drivers placed beside weak
+# gates, and WNS went from -61.3 to -124.0 ps.
+vdb_line_bank_CTS_SETTINGS := CTS_REPAIR_OPTIONS=-skip_buffer_removal
+vdb_line_bank_ROUTE_SETTINGS := ROUTE_REPAIR_OPTIONS=-skip_buffer_removal
 vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=5 ROUTE_REPAIR_OPTIONS=-skip_last_gasp
 
 # The top's global route still overflowed after 14 extra iterations of

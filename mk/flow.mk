@@ -28,12 +28,17 @@ vdb_line_bank_ROUTE_SETTINGS := ROUTE_REPAIR_OPTIONS=-skip_buffer_removal
 vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=5 ROUTE_REPAIR_OPTIONS=-skip_last_gasp
 
 # The top's global route still overflowed after 14 extra iterations of
-# about seven minutes each. After ten it keeps the overflow, and any that is
-# left is repaired outside the incremental route, which had not ended within
-# an hour with overflow, and the design is routed again.
+# about seven minutes each, so after ten it keeps the overflow. The
+# incremental route around repair had not ended within an hour with overflow.
 # Setup repair at the top's global route took WNS from -345 to -738 ps,
 # mostly by removing 139 buffers from long boundary nets, so it keeps them.
-vdb_top_ROUTE_SETTINGS := ROUTE_ALLOW_CONGESTION=1 ROUTE_CONGESTION_ITERATIONS=10 ROUTE_REPAIR_OVERFLOW=1 \
+# On the partitions' final views the top kept 1,141 units of overflow after
+# its ten extra iterations (70 minutes), in the first rows above u_line_bank_2's
+# pins. Repair outside the incremental route includes hold repair, which had
+# not ended its first pass in 52 minutes on an earlier top, and a second global
+# route of the same length, so the top now goes on to detailed routing with
+# the overflow and without repair at global route.
+vdb_top_ROUTE_SETTINGS := ROUTE_ALLOW_CONGESTION=1 ROUTE_CONGESTION_ITERATIONS=10 ROUTE_REPAIR_OVERFLOW=0 \
     ROUTE_REPAIR_OPTIONS=-skip_buffer_removal ROUTE_HOLD_REPAIR=0
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

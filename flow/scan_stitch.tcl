@@ -205,6 +205,7 @@ set report [open $::build_dir/scan_chains.txt w]
 puts $report [format "%-6s %6s %-12s %-10s %10s  %s" chain length domain polarity wire_um "first flop, last flop"]
 set tie_cells {}
 set total_wire 0.0
+set scan_in_buffers 0
 foreach port $ports assignment $assignments {
     lassign $assignment domain flops
     set length [llength $flops]
@@ -232,6 +233,24 @@ foreach port $ports assignment $assignments {
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$port\]"]
         $scan_in connect $net
+    }
+    # An unread scan_in had no load when placement buffered the ports, so
+    # it got no buffer there; sign-off's electrical check asks for one. It is
+    # added here, in the core beside the port, and legalized with the rest.
+    if {[$scan_in getNet] eq $net} {
+        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master scan_in_buffer_$port]
+        set behind [odb::dbNet_create $block scan_in_buffered_$port]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $behind
+        set core [$block getCoreArea]
+        set box [$scan_in getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $behind
+        incr scan_in_buffers
     }
 
     # QN of each flop to SI of the next; every stage inverts
@@ -296,5 +315,7 @@ if {$tie ne "NULL"} {
     }
 }
 
-puts "scan_stitch: [llength $ports] chains, [format %.0f $total_wire] um of chain wire, [llength $tie_cells] scan_out ties removed"
+# the scan_in buffers join the supply nets
+global_connect
+puts "scan_stitch: [llength $ports] chains, [format %.0f $total_wire] um of chain wire, [llength $tie_cells] scan_out ties removed, $scan_in_buffers scan_in buffers added"
 write_checkpoint $::env(OUTPUT_DB)

@@ -201,11 +201,30 @@ proc first_stage {inst} {
     return [string match *first_stage* [$inst getName]]
 }
 
+# A BUFx4 in the core beside a port, driven from net; it returns the new
+# net that the buffer drives (the chain's start behind a scan_in, or the net
+# that is to reach a scan_out).
+proc port_buffer {port net buffer_name net_name} {
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $::block $master $buffer_name]
+    set other [odb::dbNet_create $::block $net_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $other
+    set core [$::block getCoreArea]
+    set box [$port getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $other
+}
+
 set report [open $::build_dir/scan_chains.txt w]
 puts $report [format "%-6s %6s %-12s %-10s %10s  %s" chain length domain polarity wire_um "first flop, last flop"]
 set tie_cells {}
 set total_wire 0.0
 set scan_in_buffers 0
+set scan_out_buffers 0
 foreach port $ports assignment $assignments {
     lassign $assignment domain flops
     set length [llength $flops]
@@ -238,18 +257,7 @@ foreach port $ports assignment $assignments {
     # it got no buffer there; sign-off's electrical check asks for one. It is
     # added here, in the core beside the port, and legalized with the rest.
     if {[$scan_in getNet] eq $net} {
-        set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-        set buffer [odb::dbInst_create $block $master scan_in_buffer_$port]
-        set behind [odb::dbNet_create $block scan_in_buffered_$port]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $behind
-        set core [$block getCoreArea]
-        set box [$scan_in getBBox]
-        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $behind
+        set net [port_buffer $scan_in $net scan_in_buffer_$port scan_in_buffered_$port]
         incr scan_in_buffers
     }
 
@@ -288,6 +296,13 @@ foreach port $ports assignment $assignments {
             odb::dbNet_destroy $old_net
         }
     }
+    # A scan_out that a tie drove got no port buffer in placement, and the
+    # last flop's output, which also feeds logic, would then meet the port
+    # unbuffered: it gets a buffer beside the port, as scan_in does.
+    if {$sink eq $scan_out} {
+        set net [port_buffer $scan_out $net scan_out_buffer_$port scan_out_buffered_$port]
+        incr scan_out_buffers
+    }
     $sink connect $net
 
     set units [$block getDbUnitsPerMicron]
@@ -315,7 +330,7 @@ if {$tie ne "NULL"} {
     }
 }
 
-# the scan_in buffers join the supply nets
+# the port buffers join the supply nets
 global_connect
-puts "scan_stitch: [llength $ports] chains, [format %.0f $total_wire] um of chain wire, [llength $tie_cells] scan_out ties removed, $scan_in_buffers scan_in buffers added"
+puts "scan_stitch: [llength $ports] chains, [format %.0f $total_wire] um of chain wire, [llength $tie_cells] scan_out ties removed, $scan_in_buffers scan_in and $scan_out_buffers scan_out buffers added"
 write_checkpoint $::env(OUTPUT_DB)

@@ -39,7 +39,7 @@ Clocks, variation and ports
 
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late. The SRAM views are typical only, so the cell delays of ``fakeram_256x64`` and ``fakeram7_256x32`` are derated by 10% instead. At the top the SRAMs are inside the banks, and their derate applies only where their views are loaded.
 
-Every input is driven by ``BUFx4_ASAP7_75t_L``, clock inputs included, and every output drives 10 fF. Every port of every level gets a ``BUFx4_ASAP7_75t_L`` of its own in placement, clock ports excepted. Sign-off's electrical check asks for a buffer at every port that switches, and hold repair inserts no delay on a net that an input port drives, where the partitions' worst hold misses began. At a partition's input the buffer costs some of the boundary budget (10 to 20 ps for a BUFx4 at the slow corner). Timing views of a partition are written with ``SDC_NO_DRIVING_CELL`` set in the environment, because ``write_timing_model`` would count the clock port's driving cell into every arc.
+Every input is driven by ``BUFx4_ASAP7_75t_L``, clock inputs included, and every output drives 10 fF. Every port of every level gets a ``BUFx4_ASAP7_75t_L`` of its own in placement, clock ports excepted; the scan ports get theirs in the scan stitch, since a ``scan_in`` is still unread and a ``scan_out`` still tied when placement buffers the others. Sign-off's electrical check asks for a buffer at every port that switches, and hold repair inserts no delay on a net that an input port drives, where the partitions' worst hold misses began. At a partition's input the buffer costs some of the boundary budget (10 to 20 ps for a BUFx4 at the slow corner). Timing views of a partition are written with ``SDC_NO_DRIVING_CELL`` set in the environment, because ``write_timing_model`` would count the clock port's driving cell into every arc.
 
 Port delays count from the mean clock arrival at the level's registers. Each SDC sources ``/opt/signoff/sdc.tcl`` after the clocks, case analysis and loads, and passes ``at_mean_arrival`` to every ``set_input_delay`` and ``set_output_delay``. Before the clock tree this gives the bare clock. After it, with ``::clock_tree_built`` set to 1, it adds the reference pin of the register nearest the mean, so the flow must read the SDC again between clock tree synthesis and timing repair. Every minimum delay is 0, so each level repairs the hold of its own inputs, including the 50 ps hold of the SRAM pins that ports reach.
 

@@ -460,7 +460,7 @@ The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` thro
 Floorplan
 ---------
 
-The top is 590.54 x 330.21 um, with a core of 588.38 x 328.05 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 204.93 um. A west column of 21.6 um, channels of 8.64 um between the partitions, and south and east margins of 8.64 um surround the row. These have no placement rows, so every cell of the top stands in the strip. Over the partitions the top has no horizontal layer, and a buffer placed in a channel was joined to its neighbours straight across a line bank. The lowest 5.4 um of the strip, along the partitions' pin edge, has no rows either. Without that band the placed top stacked its cells against the pins, and global routing overflowed above the lookup pins of ``u_line_bank_2``. With it the global route ends with no overflow, as long as the placement's repair buffers each net that leaves a partition pin at the pin edge: the top repairs to a slew limit of 150 ps for that reason, and without it the global route overflowed again in the band.
+The top is 590.54 x 330.21 um, with a core of 588.38 x 328.05 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 204.93 um. A west column of 21.6 um, channels of 8.64 um between the partitions, and south and east margins of 8.64 um surround the row. These have no placement rows, so every cell of the top stands in the strip. Over the partitions the top has no horizontal layer, and a buffer placed in a channel was joined to its neighbours straight across a line bank. The lowest 5.4 um of the strip, along the partitions' pin edge, has no rows either. Without that band the placed top stacked its cells against the pins, and global routing overflowed above the lookup pins of ``u_line_bank_2``. With it the global route on the partitions' earlier views ended with no overflow. The placement's repair buffers each net that leaves a partition pin at the pin edge, so the top repairs to a slew limit of 150 ps: without it the global route on the partitions' later views kept 3,072 units of overflow in the band, and with it 1,141, in the first rows above the pins of ``u_line_bank_2``.
 
 Above the row, a strip 124.2 um tall holds the top's own logic. Its height is set by routing, not by cells. Over the partitions only M7 is open to the top, and it runs vertically, so every horizontal wire of the top runs in the strip. About 3,700 nets cross the strip beside the tracker at placement, and the strip gives about 5,700 horizontal tracks on M2, M4 and M6 after straps. The top's lane and memory pins are on the north edge and its AHB, clock, reset and scan pins on the west edge beside the strip, in the order that the integration notes give.
 

@@ -296,6 +296,26 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - 51.8% placed
      - 588.38 x 328.05
+   * - ``vdb_line_bank``
+     - base, driver buffers at weak gates, repair to 150 ps, repair keeps its buffers
+     - final, eight routing iterations, GDS
+     - -62.2
+     - -8,320
+     - -34.1
+     - 0
+     - 10
+     - 58.0%
+     - 97.42 x 193.05
+   * - ``vdb_top``
+     - base, partitions' final views (line bank of ``partitions-port-buffers.rst``), 150 ps slew limit in placement
+     - final, one routing iteration, GDS
+     - -513.7
+     - -230,488
+     - -244.9
+     - 1,141
+     - 45,526
+     - 53.3%
+     - 588.38 x 328.05
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -328,5 +348,8 @@ Records:
 - ``tracker-base-rebuilt.rst``: the base tracker rebuilt with memories mapped first, which passes the RTL proof and loses 50 ps of setup
 - ``top-base-pin-band.rst``: the top with a band free of cells along the partitions' pins, clock branches for the partitions, and repair at global route
 - ``partitions-port-buffers.rst``: both partitions rebuilt with port buffers, repair to Liberty's slew limit and more routing iterations; the top on their views, whose global route overflowed again
+- ``line-bank-driver-buffers.rst``: the line bank with a driver buffer at each weak gate of a long net, repair that keeps its buffers, eight routing iterations and its whole sign-off run; buffers for the scan ports
+- ``tracker-gate-copies-trial.rst``: copies of the tracker's tag clock gates beside their registers (withdrawn), and the slack that a later clock for those gates would use
+- ``top-base-final-views.rst``: the top on the partitions' final views, to GDS without repair at global route, its sign-off run without DRC and LVS, and flat timing
 
 Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.

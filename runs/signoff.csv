@@ -6,18 +6,18 @@ vdb_line_bank,bench_hit_latency_cycles,7
 vdb_line_bank,bench_miss_elements_per_cycle,2.9
 vdb_line_bank,bench_overlapping_load_elements_per_cycle,0.411
 vdb_line_bank,bench_stride32_miss_elements_per_cycle,0.209
-vdb_line_bank,cell_area_um2,4269.37
+vdb_line_bank,cell_area_um2,4511.45
 vdb_line_bank,core_area_um2,18806.2
 vdb_line_bank,die_area_um2,19438.2
 vdb_line_bank,excepted_endpoints,0
 vdb_line_bank,exceptions,2
-vdb_line_bank,hold_slack_ns,-0.037248
+vdb_line_bank,hold_slack_ns,-0.034005
 vdb_line_bank,period_ns,1
-vdb_line_bank,power_mw,71.5868
-vdb_line_bank,setup_slack_ns,-0.095246
+vdb_line_bank,power_mw,71.9879
+vdb_line_bank,setup_slack_ns,-0.062797
 vdb_line_bank,synth_cells,26461
 vdb_line_bank,timed_endpoints,21716
-vdb_line_bank,wire_length_um,466573
+vdb_line_bank,wire_length_um,467648
 vdb_miss_tracker-base,bench_contention_stall_cycles,837
 vdb_miss_tracker-base,bench_cycles,7897
 vdb_miss_tracker-base,bench_hit_groups_per_cycle,1
@@ -37,3 +37,23 @@ vdb_miss_tracker-base,setup_slack_ns,-0.165133
 vdb_miss_tracker-base,synth_cells,61340
 vdb_miss_tracker-base,timed_endpoints,33174
 vdb_miss_tracker-base,wire_length_um,571676
+vdb_top-base,bench_contention_stall_cycles,837
+vdb_top-base,bench_cycles,7897
+vdb_top-base,bench_hit_groups_per_cycle,1
+vdb_top-base,bench_hit_latency_cycles,7
+vdb_top-base,bench_miss_elements_per_cycle,2.9
+vdb_top-base,bench_overlapping_load_elements_per_cycle,0.411
+vdb_top-base,bench_stride32_miss_elements_per_cycle,0.209
+vdb_top-base,cell_area_um2,9326.87
+vdb_top-base,core_area_um2,193019
+vdb_top-base,die_area_um2,195004
+vdb_top-base,excepted_endpoints,2452
+vdb_top-base,exceptions,10
+vdb_top-base,hold_slack_ns,-0.244894
+vdb_top-base,max_delays_ns,1
+vdb_top-base,period_ns,1
+vdb_top-base,power_mw,320.181
+vdb_top-base,setup_slack_ns,-0.513688
+vdb_top-base,synth_cells,30089
+vdb_top-base,timed_endpoints,54960
+vdb_top-base,wire_length_um,2.63471e+06

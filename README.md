@@ -51,7 +51,7 @@ Closed:
 
 Open:
 - Timing. The line bank ends at -62.8 ps of setup at sign-off (388 endpoints, was -95.2 ps), on the element inputs' paths to the far SRAM column's write data, and at -34.0 ps of hold at the fast corner (20 endpoints, the tag SRAMs' enable and address from the lookup inputs) (`runs/line-bank-driver-buffers.rst`). The tracker ends at -165.1 ps, on the enables of its tag clock gates, which are clocked about 149 ps before the registers that compute them, and at -28.8 ps of hold on its lookup inputs (`runs/partitions-port-buffers.rst`). Copies of those gates beside their registers made it worse (`runs/tracker-gate-copies-trial.rst`); the tag registers' own outputs have 591 ps to spare, so a later clock for those gates is the next step, once the 13 chains that end on tag registers end elsewhere.
-- Routing. The line bank's eight detailed iterations leave 10 router markers in three places and one LVS short; the last three iterations changed little. The tracker's single iteration (48.5 minutes on 10 threads) leaves 40,625 markers and 2,357 shorts, so its DRC, LVS and IR items stay open. The ECO stage (`make eco-LEVEL`) made the line bank's setup worse once its changed nets were routed again, so it is kept out of the default flow (`runs/line-bank-eco-trial.rst`).
+- Routing. The line bank's eight detailed iterations leave 10 router markers in three places and one LVS short; the last three iterations changed little. The tracker's single iteration (48.5 minutes on 10 threads) leaves 40,625 markers and 2,357 shorts, so its DRC and LVS items stay open. The ECO stage (`make eco-LEVEL`) made the line bank's setup worse once its changed nets were routed again, so it is kept out of the default flow (`runs/line-bank-eco-trial.rst`).
 - The top (`runs/top-base-final-views.rst`). Its global route kept 1,141 units of overflow in the first rows above the pin band, mostly over `u_line_bank_2`, and it now goes on to detailed routing without repair at global route, since that repair includes a hold repair that had not ended in 52 minutes and a second 70-minute route. Its single detailed iteration leaves 45,526 router markers. At sign-off it misses setup by 513.7 ps and hold by 244.9 ps; a clock leaf behind one of the writeback buffer's clock gates spans 141 um with 14 registers and reaches them at 604 ps of slew, which also fails pulse width; the static IR drop is 2.76% with the supply fed at its 27 M9 pin shapes. Its DRC and LVS are not judged.
 - Scan port buffers on the layouts built so far: the line bank's `scan_out[0]` and `scan_out[11]`, the tracker's 14 `scan_in` ports and five of the top's `scan_out` ports meet logic with no buffer. The scan stitch now adds them, but no layout here has been stitched since.
 - The prefetch revision is placed at the top on the strip floorplan, 81.6 ps short on the prefetch loop into the far line bank; its tracker has a clock tree and neither is routed (`runs/top-prefetch-strip.rst`).

@@ -80,7 +80,7 @@ A ``signoff run`` of every check but DRC and LVS (``--only``, ``--record``, 6 co
 - Routing: 57,264 markers in sign-off's list, 42 of 46 items failing, 13,269 shorts. The check ran the router's checker on 8 strips at three tile sizes, about two minutes a strip (49 minutes).
 - Levels: the partitions' runs in the build folder end SIGNOFF FAIL on pending rows removed since.
 
-LVS ran in a run of its own with 2 cores. After 50 minutes, while the run above was also in its mutant and routing checks, the machine ran out of memory and the kernel stopped it, at 28.4 GB. DRC was not started: an earlier run finished 6 of its 320 windows in 15 minutes on 8 cores (``top-base-first-gds.rst``).
+LVS ran in a run of its own with 2 cores. After 50 minutes, while the run above was also in its mutant and routing checks, the machine ran out of memory and the kernel stopped it, at 28.4 GB. Run again alone with 4 cores, it grew to 49.0 GB in 44 minutes and was stopped the same way, with no result. The machine has 47 GB, so the top's LVS is listed as a fault of the command (``tool:``). No own check stands in yet; the routing check's 13,269 shorts show that this layout would fail it in any case. DRC was not started: an earlier run finished 6 of its 320 windows in 15 minutes on 8 cores (``top-base-first-gds.rst``).
 
 What this shows
 ---------------

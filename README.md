@@ -6,7 +6,7 @@ Quelimane-VDB is the strided-merge vector data buffer between the four element l
 
 The line bank as placed for its latest GDS (`runs/line-bank-driver-buffers.rst`): eight data SRAMs in two columns, the two tag SRAMs at the north end of the channel, and the logic spread over the channel between them.
 
-The simulation figures below come from the CI run of commit 7ccdc36 (RTL of 74ff881, which differs from the freeze at 453b7a0 only in three assertion guards), and the CI trial of commit a67a8c9 on a clean clone passed every job. The line bank was built again from its global placement by the flow of commit cce5d2b, with a driver buffer beside each weak gate of a long net, repair to 150 ps and eight detailed iterations (`runs/line-bank-driver-buffers.rst`); its sign-off figures come from a whole `signoff run` at cce5d2b on that layout, SIGNOFF OPEN with 23 checks passed. The tracker is the layout of `runs/partitions-port-buffers.rst` (flow of 00af769 to 4368709), with its whole run at 4368709. The top was taken to a GDS against the final views of that tracker and of the earlier line bank, by the flow of commits 41e7c77 and d1ee960 (`runs/top-base-final-views.rst`); its figures come from a `signoff run` of every check but DRC and LVS at commit a67a8c9, which ended SIGNOFF FAIL with 19 checks passed and failed only on the pending rows of power, parasitics and record, which now pass and are removed, and from flat timing of that hierarchy. A second top on the new line bank, by the flow of a67a8c9, was still being built when these figures were written and has no results here. The design is not signed off. What is open at the line bank is routing (10 markers), LVS (one short), slack and electrical; at the tracker slack, routing, LVS, DRC and electrical; at the top routing, IR, slack, clocks, electrical and levels, with DRC and LVS not judged. The top's DRC was never judged: an earlier run finished 6 of the deck's 320 windows in 15 minutes on 8 cores, which puts the whole check at several hours of the machine after the layout is built. Its LVS ran out of memory at 28.4 GB after 50 minutes while other checks shared the machine.
+The simulation figures below come from the CI run of commit 7ccdc36 (RTL of 74ff881, which differs from the freeze at 453b7a0 only in three assertion guards), and the CI trial of commit a67a8c9 on a clean clone passed every job. The line bank was built again from its global placement by the flow of commit cce5d2b, with a driver buffer beside each weak gate of a long net, repair to 150 ps and eight detailed iterations (`runs/line-bank-driver-buffers.rst`); its sign-off figures come from a whole `signoff run` at cce5d2b on that layout, SIGNOFF OPEN with 23 checks passed. The tracker is the layout of `runs/partitions-port-buffers.rst` (flow of 00af769 to 4368709), with its whole run at 4368709. The top was taken to a GDS against the final views of that tracker and of the earlier line bank, by the flow of commits 41e7c77 and d1ee960 (`runs/top-base-final-views.rst`); its figures come from a `signoff run` of every check but DRC and LVS at commit a67a8c9, which ended SIGNOFF FAIL with 19 checks passed and failed only on the pending rows of power, parasitics and record, which now pass and are removed, and from flat timing of that hierarchy. A second top on the new line bank, by the flow of a67a8c9, was still being built when these figures were written and has no results here. The design is not signed off. What is open at the line bank is routing (10 markers), LVS (one short), slack and electrical; at the tracker slack, routing, LVS, DRC and electrical; at the top routing, IR, slack, clocks, electrical and levels, with DRC and LVS not judged. The top's DRC was never judged: an earlier run finished 6 of the deck's 320 windows in 15 minutes on 8 cores, which puts the whole check at several hours of the machine after the layout is built. Its LVS grew to 49.0 GB, alone on this 47 GB machine, and was stopped by the kernel with no result, so it stands in `signoff/pending` as a fault of the command (`tool:`), with no own check in its place yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Closed:
 Open:
 - Timing. The line bank ends at -62.8 ps of setup at sign-off (388 endpoints, was -95.2 ps), on the element inputs' paths to the far SRAM column's write data, and at -34.0 ps of hold at the fast corner (20 endpoints, the tag SRAMs' enable and address from the lookup inputs) (`runs/line-bank-driver-buffers.rst`). The tracker ends at -165.1 ps, on the enables of its tag clock gates, which are clocked about 149 ps before the registers that compute them, and at -28.8 ps of hold on its lookup inputs (`runs/partitions-port-buffers.rst`). Copies of those gates beside their registers made it worse (`runs/tracker-gate-copies-trial.rst`); the tag registers' own outputs have 591 ps to spare, so a later clock for those gates is the next step, once the 13 chains that end on tag registers end elsewhere.
 - Routing. The line bank's eight detailed iterations leave 10 router markers in three places and one LVS short; the last three iterations changed little. The tracker's single iteration (48.5 minutes on 10 threads) leaves 40,625 markers and 2,357 shorts, so its DRC and LVS items stay open. The ECO stage (`make eco-LEVEL`) made the line bank's setup worse once its changed nets were routed again, so it is kept out of the default flow (`runs/line-bank-eco-trial.rst`).
-- The top (`runs/top-base-final-views.rst`). Its global route kept 1,141 units of overflow in the first rows above the pin band, mostly over `u_line_bank_2`, and it now goes on to detailed routing without repair at global route, since that repair includes a hold repair that had not ended in 52 minutes and a second 70-minute route. Its single detailed iteration leaves 45,526 router markers. At sign-off it misses setup by 513.7 ps and hold by 244.9 ps; a clock leaf behind one of the writeback buffer's clock gates spans 141 um with 14 registers and reaches them at 604 ps of slew, which also fails pulse width; the static IR drop is 2.76% with the supply fed at its 27 M9 pin shapes. Its DRC and LVS are not judged.
+- The top (`runs/top-base-final-views.rst`). Its global route kept 1,141 units of overflow in the first rows above the pin band, mostly over `u_line_bank_2`, and it now goes on to detailed routing without repair at global route, since that repair includes a hold repair that had not ended in 52 minutes and a second 70-minute route. Its single detailed iteration leaves 45,526 router markers. At sign-off it misses setup by 513.7 ps and hold by 244.9 ps; a clock leaf behind one of the writeback buffer's clock gates spans 141 um with 14 registers and reaches them at 604 ps of slew, which also fails pulse width; the static IR drop is 2.76% with the supply fed at its 27 M9 pin shapes. Its DRC is not judged, and sign-off's LVS needs more memory than the machine has.
 - Scan port buffers on the layouts built so far: the line bank's `scan_out[0]` and `scan_out[11]`, the tracker's 14 `scan_in` ports and five of the top's `scan_out` ports meet logic with no buffer. The scan stitch now adds them, but no layout here has been stitched since.
 - The prefetch revision is placed at the top on the strip floorplan, 81.6 ps short on the prefetch loop into the far line bank; its tracker has a clock tree and neither is routed (`runs/top-prefetch-strip.rst`).
 - The cell counts are far over the plan's estimates; `MISS_ENTRIES` stays at 40 for the throughput goal.

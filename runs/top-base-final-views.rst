@@ -92,4 +92,6 @@ What this shows
 Second top, on the new line bank
 --------------------------------
 
-A second top was started in the same session in a build folder of its own, against the line bank of ``runs/line-bank-driver-buffers.rst`` and the same tracker, by the flow of a67a8c9 (its scan stitch buffers the top's 28 ``scan_in`` and 28 ``scan_out`` ports). Flow estimates, slow corner: placed +22.6 ps; after the tree -53.6 ps setup, -64.6 ps slow and -47.7 ps fast hold; global route 1,281 units of overflow (M6 951, M4 267), -362.1 ps setup and -371.3 ps fast hold. Its detailed route was held back at the saved global route so that LVS of the first top could have the memory, and it has no final layout in this record.
+A second top was started in the same session in a build folder of its own, against the line bank of ``runs/line-bank-driver-buffers.rst`` and the same tracker, by the flow of a67a8c9 (its scan stitch buffers the top's 28 ``scan_in`` and 28 ``scan_out`` ports). Flow estimates, slow corner: placed +22.6 ps; after the tree -53.6 ps setup, -64.6 ps slow and -47.7 ps fast hold; global route 1,281 units of overflow (M6 951, M4 267), -362.1 ps setup and -371.3 ps fast hold. Its detailed route was held back at the saved global route so that LVS of the first top could have the memory, and ran from there once that had ended (``ROUTE_DETAIL_ONLY=1``): one iteration in 37 minutes on 14 threads, 28.8 GB at its peak, 45,292 router markers. The final stage's extraction reads -440.4 ps of setup and -358.4 ps of hold.
+
+On that layout, sign-off's electrical check alone (``--only electrical``) passes its port buffer item, which failed on the first top, and fails only on slew (3,078 pins at the slow corner, the worst a writeback buffer clock pin at 666 ps). The scan shift simulation passes through all 100 chains (37,657 flops). No other check has been run on it.

@@ -6,7 +6,7 @@ Quelimane-VDB is the strided-merge vector data buffer between the four element l
 
 The line bank as placed for its latest GDS (`runs/line-bank-driver-buffers.rst`): eight data SRAMs in two columns, the two tag SRAMs at the north end of the channel, and the logic spread over the channel between them.
 
-The simulation figures below come from the CI run of commit 7ccdc36 (RTL of 74ff881, which differs from the freeze at 453b7a0 only in three assertion guards), and the CI trial of commit a67a8c9 on a clean clone passed every job. The line bank was built again from its global placement by the flow of commit cce5d2b, with a driver buffer beside each weak gate of a long net, repair to 150 ps and eight detailed iterations (`runs/line-bank-driver-buffers.rst`); its sign-off figures come from a whole `signoff run` at cce5d2b on that layout, SIGNOFF OPEN with 23 checks passed. The tracker is the layout of `runs/partitions-port-buffers.rst` (flow of 00af769 to 4368709), with its whole run at 4368709. The top was taken to a GDS against the final views of that tracker and of the earlier line bank, by the flow of commits 41e7c77 and d1ee960 (`runs/top-base-final-views.rst`); its figures come from a `signoff run` of every check but DRC and LVS at commit a67a8c9, which ended SIGNOFF FAIL with 19 checks passed and failed only on the pending rows of power, parasitics and record, which now pass and are removed, and from flat timing of that hierarchy. A second top on the new line bank, by the flow of a67a8c9, was still being built when these figures were written and has no results here. The design is not signed off. What is open at the line bank is routing (10 markers), LVS (one short), slack and electrical; at the tracker slack, routing, LVS, DRC and electrical; at the top routing, IR, slack, clocks, electrical and levels, with DRC and LVS not judged. The top's DRC was never judged: an earlier run finished 6 of the deck's 320 windows in 15 minutes on 8 cores, which puts the whole check at several hours of the machine after the layout is built. Its LVS grew to 49.0 GB, alone on this 47 GB machine, and was stopped by the kernel with no result, so it stands in `signoff/pending` as a fault of the command (`tool:`), with no own check in its place yet.
+The simulation figures below come from the CI run of commit 7ccdc36 (RTL of 74ff881, which differs from the freeze at 453b7a0 only in three assertion guards), and the CI trial of commit a67a8c9 on a clean clone passed every job. The line bank was built again from its global placement by the flow of commit cce5d2b, with a driver buffer beside each weak gate of a long net, repair to 150 ps and eight detailed iterations (`runs/line-bank-driver-buffers.rst`); its sign-off figures come from a whole `signoff run` at cce5d2b on that layout, SIGNOFF OPEN with 23 checks passed. The tracker is the layout of `runs/partitions-port-buffers.rst` (flow of 00af769 to 4368709), with its whole run at 4368709. The top was taken to a GDS against the final views of that tracker and of the earlier line bank, by the flow of commits 41e7c77 and d1ee960 (`runs/top-base-final-views.rst`); its figures come from a `signoff run` of every check but DRC and LVS at commit a67a8c9, which ended SIGNOFF FAIL with 19 checks passed and failed only on the pending rows of power, parasitics and record, which now pass and are removed, and from flat timing of that hierarchy. A second top on the new line bank, by the flow of a67a8c9, reached a GDS at -440.4 ps of setup and -358.4 ps of hold in the flow's extraction; of sign-off only its electrical check has run on it, whose port buffer item now passes (`runs/top-base-final-views.rst`). The design is not signed off. What is open at the line bank is routing (10 markers), LVS (one short), slack and electrical; at the tracker slack, routing, LVS, DRC and electrical; at the top routing, IR, slack, clocks, electrical and levels, with DRC and LVS not judged. The top's DRC was never judged: an earlier run finished 6 of the deck's 320 windows in 15 minutes on 8 cores, which puts the whole check at several hours of the machine after the layout is built. Its LVS grew to 49.0 GB, alone on this 47 GB machine, and was stopped by the kernel with no result, so it stands in `signoff/pending` as a fault of the command (`tool:`), with no own check in its place yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

@@ -193,6 +193,79 @@ proc input_iterms {net} {
     return $found
 }
 
+# The sink clustering can leave a leaf strung along a row: on the top one
+# BUFx12 fed ten writeback buffer registers over 127 um, and the routed leaf
+# reached them at 665 ps of slew. A leaf whose sinks span more than
+# CTS_LEAF_SPAN_UM (half perimeter) is cut into runs along its longer side,
+# and each run after the first gets a twin of the leaf buffer at its centre,
+# fed from the same net, so that every sink keeps the same number of stages.
+set leaf_span [expr {[env_or CTS_LEAF_SPAN_UM 0] * [$block getDbUnitsPerMicron]}]
+set split_index 0
+if {$leaf_span > 0} {
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} {
+            continue
+        }
+        set driver [net_driver $net]
+        set sinks [input_iterms $net]
+        if {$driver eq "" || [llength $sinks] < 2} {
+            continue
+        }
+        set points {}
+        foreach iterm $sinks {
+            set box [[$iterm getInst] getBBox]
+            lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $leaf_span} {
+            continue
+        }
+        set runs [expr {int(ceil(double($width + $height) / $leaf_span))}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set size [expr {int(ceil(double([llength $points]) / $runs))}]
+        set leaf_buffer [$driver getInst]
+        foreach iterm [$leaf_buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set feed [$iterm getNet]
+            }
+        }
+        for {set start 0} {$start < [llength $points]} {incr start $size} {
+            set run [lrange $points $start [expr {$start + $size - 1}]]
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 1}]] / double([llength $run]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 2}]] / double([llength $run]))}]
+            set master [$leaf_buffer getMaster]
+            if {$start == 0} {
+                $leaf_buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+                continue
+            }
+            set twin [odb::dbInst_create $block $master clkbuf_split_$split_index]
+            set twin_net [odb::dbNet_create $block clknet_split_$split_index]
+            $twin_net setSigType CLOCK
+            foreach twin_iterm [$twin getITerms] {
+                if {[$twin_iterm isInputSignal]} {
+                    $twin_iterm connect $feed
+                } elseif {[$twin_iterm isOutputSignal]} {
+                    $twin_iterm connect $twin_net
+                }
+            }
+            foreach point $run {
+                [lindex $point 0] disconnect
+                [lindex $point 0] connect $twin_net
+            }
+            $twin setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $twin setPlacementStatus PLACED
+            incr split_index
+        }
+        puts [format "%s: sinks over %.1f um, cut into %d runs" [$net getName] \
+            [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] $runs]
+    }
+}
+puts "$split_index leaf buffer twins for long leaves"
+
 # Branches of the hardened blocks. Each block's clock pin is fed by a chain
 # of tree buffers from the net that it was on, which leads through the
 # placement's wire-repair buffers to the tree's root buffer. A branch starts

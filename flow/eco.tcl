@@ -66,6 +66,12 @@ set markers_before [count_markers $build_dir/route_drc.rpt]
 set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer [env_or ROUTING_ADJUSTMENT 0.15]
+# The top kept 1,281 units of overflow in the rows above the line banks'
+# pins, one track over in each gcell listed. Cell pins are on M1 to M3,
+# so on the top the layers from M4 up hold back less.
+if {$level eq "vdb_top"} {
+    set_global_routing_layer_adjustment M4-$top_layer [env_or ROUTING_ADJUSTMENT_UPPER 0.05]
+}
 
 # timing before the ECO
 set ::env(ECO_EXTRACT_SPEF) $build_dir/eco_before.spef

@@ -6,14 +6,18 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Rails and M5 and M6 straps for the top's own cells, which the partitions'
 # obstructions keep to the strip, the west column and the channels. M7 runs
 # over everything, M8 and M9 carry the supply, and the pins are on M9.
+# M8 and M9 carry no signals, so their straps of each net stand 10.8 um
+# apart. At 21.6 um the line banks' current ran up to 10.8 um along M8 and
+# M7 (0.4 ohm a square) to their pins, and the static drop at a bank was
+# 19.4 mV, where the limit is 10.5 mV.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

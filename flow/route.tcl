@@ -18,6 +18,12 @@ if {![env_or ROUTE_DETAIL_ONLY 0]} {
     # The platform's 0.25 left the line bank's channel overflowing after 30
     # extra iterations, so less of each layer is held back for detailed routing.
     set_global_routing_layer_adjustment M2-$top_layer [env_or ROUTING_ADJUSTMENT 0.15]
+    # The top kept 1,281 units of overflow in the rows above the line banks'
+    # pins, one track over in each gcell listed. Cell pins are on M1 to M3,
+    # so on the top the layers from M4 up hold back less.
+    if {$level eq "vdb_top"} {
+        set_global_routing_layer_adjustment M4-$top_layer [env_or ROUTING_ADJUSTMENT_UPPER 0.05]
+    }
 
     # Global route, which stops on overflow. ROUTE_ALLOW_CONGESTION=1 keeps the
     # overflow after a set number of extra iterations and goes on to detailed

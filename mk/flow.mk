@@ -24,6 +24,9 @@ vdb_miss_tracker_CTS_SETTINGS := CTS_REPAIR_TNS=0 CTS_MAX_PASSES=5 CTS_REPAIR_OP
 # unbuffering move took out 92 of them, among them drivers placed beside weak
 # gates, and WNS went from -61.3 to -124.0 ps.
 vdb_line_bank_CTS_SETTINGS := CTS_REPAIR_OPTIONS=-skip_buffer_removal
+# the top's leaves longer than 60 um get twins of their leaf buffer
+# (flow/cts.tcl); 46 of its 1,053 leaves spanned more
+vdb_top_CTS_SETTINGS := CTS_LEAF_SPAN_UM=60
 vdb_line_bank_ROUTE_SETTINGS := ROUTE_REPAIR_OPTIONS=-skip_buffer_removal
 vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=5 ROUTE_REPAIR_OPTIONS=-skip_last_gasp
 

@@ -44,6 +44,128 @@ foreach entry [concat $sram_clocks $block_clocks] {
 }
 puts "[llength $sram_clocks] SRAM and [llength $block_clocks] block clock pins held off the tree"
 
+# Sinks cut into runs along the longer side of their spread: a new run starts
+# where the next sink would take the run's half perimeter over the limit, so
+# no run spans more than the limit (but for a lone sink), and a gap in a row
+# of sinks ends a run. Each point is {iterm x y}; returns a list of runs.
+proc span_runs {points limit} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set runs {}
+    set run {}
+    foreach point [lsort -integer -index $axis $points] {
+        lassign $point iterm x y
+        if {[llength $run]} {
+            set span [expr {max($x_max, $x) - min($x_min, $x) + max($y_max, $y) - min($y_min, $y)}]
+            if {$span > $limit} {
+                lappend runs $run
+                set run {}
+            }
+        }
+        if {![llength $run]} {
+            lassign [list $x $x $y $y] x_min x_max y_min y_max
+        }
+        lappend run $point
+        lassign [list [expr {min($x_min, $x)}] [expr {max($x_max, $x)}] \
+            [expr {min($y_min, $y)}] [expr {max($y_max, $y)}]] x_min x_max y_min y_max
+    }
+    lappend runs $run
+    return $runs
+}
+
+# {iterm x y} for each input pin on a net, at its instance's centre
+proc sink_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+proc run_centre {run} {
+    set count [llength $run]
+    return [list [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 1}]] / double($count))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 2}]] / double($count))}]]
+}
+
+# A copy of an instance on the same input nets, its output on a new net that
+# takes the given sinks, centred at x y. Returns the new instance.
+proc copy_driver {inst name net_name sinks x y} {
+    set master [$inst getMaster]
+    set copy [odb::dbInst_create $::block $master $name]
+    set out [odb::dbNet_create $::block $net_name]
+    $out setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            $copy_iterm connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            $copy_iterm connect $out
+        }
+    }
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $out
+    }
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+# A clock gate whose registers spread over more than CTS_GATE_SPAN_UM (half
+# perimeter) gets a copy for each further run of them, on the same clock,
+# enable and test enable, so that the tree below each copy stays local. On
+# the top each writeback place's gate clocked its registers across the whole
+# 373 um strip, and the registers were clocked up to 500 ps after the line
+# banks that launch their data, which failed hold and pulse width.
+set gate_span [expr {[env_or CTS_GATE_SPAN_UM 0] * [$block getDbUnitsPerMicron]}]
+set gate_copies 0
+if {$gate_span > 0} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq ""} {
+            continue
+        }
+        set points [sink_points [$output getNet]]
+        if {[llength $points] < 2} {
+            continue
+        }
+        set runs [span_runs $points $gate_span]
+        if {[llength $runs] < 2} {
+            continue
+        }
+        lassign [run_centre [lindex $runs 0]] x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        foreach run [lrange $runs 1 end] {
+            lassign [run_centre $run] x y
+            copy_driver $inst clkgate_copy_$gate_copies clknet_gate_copy_$gate_copies \
+                [lmap point $run {lindex $point 0}] $x $y
+            incr gate_copies
+        }
+        puts [format "%s: %d registers in %d runs" [$inst getName] [llength $points] [llength $runs]]
+    }
+    if {$gate_copies} {
+        detailed_placement
+    }
+}
+puts "$gate_copies clock gate copies for spread gates"
+
 # tree
 set tree_buffer BUFx12_ASAP7_75t_L
 repair_clock_inverters
@@ -196,9 +318,10 @@ proc input_iterms {net} {
 # The sink clustering can leave a leaf strung along a row: on the top one
 # BUFx12 fed ten writeback buffer registers over 127 um, and the routed leaf
 # reached them at 665 ps of slew. A leaf whose sinks span more than
-# CTS_LEAF_SPAN_UM (half perimeter) is cut into runs along its longer side,
-# and each run after the first gets a twin of the leaf buffer at its centre,
-# fed from the same net, so that every sink keeps the same number of stages.
+# CTS_LEAF_SPAN_UM (half perimeter) is cut into runs by span_runs, and each
+# run after the first gets a twin of the leaf buffer at its centre, fed from
+# the same net, so that every sink keeps the same number of stages. Runs of
+# equal counts, as an earlier flow cut them, kept a gap of 90 um in one run.
 set leaf_span [expr {[env_or CTS_LEAF_SPAN_UM 0] * [$block getDbUnitsPerMicron]}]
 set split_index 0
 if {$leaf_span > 0} {
@@ -207,61 +330,25 @@ if {$leaf_span > 0} {
             continue
         }
         set driver [net_driver $net]
-        set sinks [input_iterms $net]
-        if {$driver eq "" || [llength $sinks] < 2} {
+        set points [sink_points $net]
+        if {$driver eq "" || [llength $points] < 2} {
             continue
         }
-        set points {}
-        foreach iterm $sinks {
-            set box [[$iterm getInst] getBBox]
-            lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-        set xs [lmap point $points {lindex $point 1}]
-        set ys [lmap point $points {lindex $point 2}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$width + $height <= $leaf_span} {
+        set runs [span_runs $points $leaf_span]
+        if {[llength $runs] < 2} {
             continue
         }
-        set runs [expr {int(ceil(double($width + $height) / $leaf_span))}]
-        set axis [expr {$width >= $height ? 1 : 2}]
-        set points [lsort -integer -index $axis $points]
-        set size [expr {int(ceil(double([llength $points]) / $runs))}]
         set leaf_buffer [$driver getInst]
-        foreach iterm [$leaf_buffer getITerms] {
-            if {[$iterm isInputSignal]} {
-                set feed [$iterm getNet]
-            }
-        }
-        for {set start 0} {$start < [llength $points]} {incr start $size} {
-            set run [lrange $points $start [expr {$start + $size - 1}]]
-            set x [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 1}]] / double([llength $run]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 2}]] / double([llength $run]))}]
-            set master [$leaf_buffer getMaster]
-            if {$start == 0} {
-                $leaf_buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-                continue
-            }
-            set twin [odb::dbInst_create $block $master clkbuf_split_$split_index]
-            set twin_net [odb::dbNet_create $block clknet_split_$split_index]
-            $twin_net setSigType CLOCK
-            foreach twin_iterm [$twin getITerms] {
-                if {[$twin_iterm isInputSignal]} {
-                    $twin_iterm connect $feed
-                } elseif {[$twin_iterm isOutputSignal]} {
-                    $twin_iterm connect $twin_net
-                }
-            }
-            foreach point $run {
-                [lindex $point 0] disconnect
-                [lindex $point 0] connect $twin_net
-            }
-            $twin setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $twin setPlacementStatus PLACED
+        lassign [run_centre [lindex $runs 0]] x y
+        set master [$leaf_buffer getMaster]
+        $leaf_buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        foreach run [lrange $runs 1 end] {
+            lassign [run_centre $run] x y
+            copy_driver $leaf_buffer clkbuf_split_$split_index clknet_split_$split_index \
+                [lmap point $run {lindex $point 0}] $x $y
             incr split_index
         }
-        puts [format "%s: sinks over %.1f um, cut into %d runs" [$net getName] \
-            [expr {double($width + $height) / [$block getDbUnitsPerMicron]}] $runs]
+        puts [format "%s: %d sinks cut into %d runs" [$net getName] [llength $points] [llength $runs]]
     }
 }
 puts "$split_index leaf buffer twins for long leaves"

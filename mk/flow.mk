@@ -25,8 +25,11 @@ vdb_miss_tracker_CTS_SETTINGS := CTS_REPAIR_TNS=0 CTS_MAX_PASSES=5 CTS_REPAIR_OP
 # gates, and WNS went from -61.3 to -124.0 ps.
 vdb_line_bank_CTS_SETTINGS := CTS_REPAIR_OPTIONS=-skip_buffer_removal
 # the top's leaves longer than 60 um get twins of their leaf buffer
-# (flow/cts.tcl); 46 of its 1,053 leaves spanned more
-vdb_top_CTS_SETTINGS := CTS_LEAF_SPAN_UM=60
+# (flow/cts.tcl); 46 of its 1,053 leaves spanned more. Its clock gates whose
+# registers spread over more than 150 um get a copy for each further run of
+# them, since each writeback place's gate clocked registers across the whole
+# strip, up to 500 ps after the line banks that launch their data.
+vdb_top_CTS_SETTINGS := CTS_LEAF_SPAN_UM=60 CTS_GATE_SPAN_UM=150
 vdb_line_bank_ROUTE_SETTINGS := ROUTE_REPAIR_OPTIONS=-skip_buffer_removal
 vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=5 ROUTE_REPAIR_OPTIONS=-skip_last_gasp
 

@@ -453,7 +453,7 @@ Resets and clocks
 
 ``core_rst_n`` and ``fabric_rst_n`` each pass a two-flop synchronizer of plain scan flops in their domain, and every flop resets synchronously from its output. The top passes its synchronized core reset to the partitions as their ``core_rst_n``. ``fabric_clk`` reaches only the AHB subordinate and its side of the handshake.
 
-Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer, so that an SRAM is clocked with the registers around it. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked its latency after its pin, which the slow timing view gives (243.7 ps for a line bank, 265.2 ps for the miss tracker). The branches and the top's registers are then balanced at the slow corner. The latest partition sets how many buffers go in series ahead of the top's root buffers, and each earlier partition gets buffers in series at its pin, so that every partition's registers are clocked within 15 ps of the mean at the top's registers in the placement estimate.
+Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer, so that an SRAM is clocked with the registers around it. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked its latency after its pin, which the slow timing view gives (243.7 ps for a line bank, 265.2 ps for the miss tracker). The branches and the top's registers are then balanced at the slow corner. The latest partition sets how many buffers go in series ahead of the top's root buffers, and each earlier partition gets buffers in series at its pin, so that every partition's registers are clocked within 15 ps of the mean at the top's registers in the placement estimate. At the top, a clock gate whose registers spread over more than 150 um (half perimeter) gets a copy, on the same clock, enable and test enable, for each further run of its registers along the strip, so that the tree below each copy stays local; and a leaf whose registers spread over more than 60 um gets a twin of its leaf buffer for each further run.
 
 The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` through a four-phase request and acknowledge handshake. Address, write data and direction are held in registers that no reset clears and that change only while request and acknowledge are both low. The read data returns in a register of the core domain that changes only while the acknowledge is low. The fabric side's acknowledge synchronizer resets to busy, so after a fabric reset the first transfer waits until the core side has dropped its acknowledge. The core side's reset state is synchronized into the fabric domain to answer ERROR during a core reset.
 

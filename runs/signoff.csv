@@ -6,15 +6,15 @@ vdb_line_bank,bench_hit_latency_cycles,7
 vdb_line_bank,bench_miss_elements_per_cycle,2.9
 vdb_line_bank,bench_overlapping_load_elements_per_cycle,0.411
 vdb_line_bank,bench_stride32_miss_elements_per_cycle,0.209
-vdb_line_bank,cell_area_um2,4511.45
+vdb_line_bank,cell_area_um2,4504.07
 vdb_line_bank,core_area_um2,18806.2
 vdb_line_bank,die_area_um2,19438.2
 vdb_line_bank,excepted_endpoints,0
 vdb_line_bank,exceptions,2
-vdb_line_bank,hold_slack_ns,-0.034005
+vdb_line_bank,hold_slack_ns,-0.036067
 vdb_line_bank,period_ns,1
-vdb_line_bank,power_mw,71.9879
-vdb_line_bank,setup_slack_ns,-0.062797
+vdb_line_bank,power_mw,71.9737
+vdb_line_bank,setup_slack_ns,-0.069169
 vdb_line_bank,synth_cells,26461
 vdb_line_bank,timed_endpoints,21716
 vdb_line_bank,wire_length_um,467648
@@ -25,18 +25,18 @@ vdb_miss_tracker-base,bench_hit_latency_cycles,7
 vdb_miss_tracker-base,bench_miss_elements_per_cycle,2.9
 vdb_miss_tracker-base,bench_overlapping_load_elements_per_cycle,0.411
 vdb_miss_tracker-base,bench_stride32_miss_elements_per_cycle,0.209
-vdb_miss_tracker-base,cell_area_um2,8515.36
+vdb_miss_tracker-base,cell_area_um2,8512.47
 vdb_miss_tracker-base,core_area_um2,15085.5
 vdb_miss_tracker-base,die_area_um2,15620.7
 vdb_miss_tracker-base,excepted_endpoints,0
 vdb_miss_tracker-base,exceptions,2
-vdb_miss_tracker-base,hold_slack_ns,-0.028849
+vdb_miss_tracker-base,hold_slack_ns,-0.028237
 vdb_miss_tracker-base,period_ns,1
-vdb_miss_tracker-base,power_mw,12.7798
-vdb_miss_tracker-base,setup_slack_ns,-0.165133
+vdb_miss_tracker-base,power_mw,12.7744
+vdb_miss_tracker-base,setup_slack_ns,-0.151941
 vdb_miss_tracker-base,synth_cells,61340
 vdb_miss_tracker-base,timed_endpoints,33174
-vdb_miss_tracker-base,wire_length_um,571676
+vdb_miss_tracker-base,wire_length_um,571502
 vdb_top-base,bench_contention_stall_cycles,837
 vdb_top-base,bench_cycles,7897
 vdb_top-base,bench_hit_groups_per_cycle,1

@@ -93,3 +93,41 @@ While the partitions routed, a top was built in a separate build folder against 
      - -89.1 / -108.9 / -70.2
 
 After the tree, the worst hold misses run from ``lane_req_address`` inputs to ``group_queue.place_address`` registers behind a gate copy: the SDC's port budget refers to a register clocked at 639 ps, and those registers are clocked at 794 ps, behind the copy and three levels of its own tree. Hold repair after the tree inserted only 37 buffers there and stopped (RSZ-0064). On the routes' parasitics, though, the gated registers no longer lag as they did, and hold at global route improved by 76 to 140 ps. The copies were kept in the flow, and the trial was stopped in its first detailed iteration to give the cores to the real top.
+
+Top (base), on the rebuilt partitions' final views
+--------------------------------------------------
+
+The flow of commit af0bca6 ran from synthesis on 8 threads. The top's synthesis took 69 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, slow corner, flow estimate
+     - Setup WNS / TNS (ps)
+     - Hold WNS slow / fast (ps)
+   * - Tree built, before repair
+     - -239.6 / -9,305
+     - -104.6 / -83.2
+   * - After the tree's repair (584 s for the stage)
+     - -75.4 / -4,530
+     - -71.2 / -52.5
+   * - Global route, no overflow, before repair
+     - -258.5 / -60,725
+     - -73.5 / -117.4
+   * - After setup repair at global route
+     - -105.9 / -4,386
+     - -73.5 / -117.3
+   * - Final layout, the final stage's extraction (1,196 s for the stage)
+     - -150.2 / -47,533
+     - -67.5 / -98.1
+
+The route stage took 7,795 s. Its single detailed iteration ended with 65,825 violations, and the route checks count 46,605 router markers, no antenna violation and no unrouted net. The final stage wrote the GDS with the partitions' own. No sign-off run of this top has been started, and neither have its target script, scan shift simulation or flat timing: the session ran out of time once the GDS existed.
+
+Own checks of the partitions on these layouts
+---------------------------------------------
+
+- ``make targets-vdb_line_bank``: utilization at freeze 52.6% (58.0% placed), 12 chains of all 4,665 flops, 12.5% SLVT; the clock reaches the flops at 217.1 to 290.0 ps (skew 72.9 ps) on placement parasitics. Targets met.
+- ``make targets-vdb_miss_tracker``: utilization at freeze 49.5% (56.8% placed), 24 chains of all 8,025 flops, 10.6% SLVT, insertion 214.0 to 313.9 ps. Targets met.
+- ``make scan-sim-vdb_line_bank`` and ``scan-sim-vdb_miss_tracker``: every chain shifts 256 bits with all matching (12 and 24 chains).
+
+CI trial of commit 362a372 on a clean clone with an empty HOME: all 14 jobs passed in 35 min 49 s.

@@ -6,13 +6,13 @@ Quelimane-VDB is the strided-merge vector data buffer between the four element l
 
 The line bank as placed for its latest GDS (`runs/line-bank-driver-buffers.rst`): eight data SRAMs in two columns, the two tag SRAMs at the north end of the channel, and the logic spread over the channel between them.
 
-The simulation figures below come from the CI run of commit 7ccdc36 (RTL of 74ff881, which differs from the freeze at 453b7a0 only in three assertion guards), and the CI trial of commit a67a8c9 on a clean clone passed every job. The line bank was built again from its global placement by the flow of commit cce5d2b, with a driver buffer beside each weak gate of a long net, repair to 150 ps and eight detailed iterations (`runs/line-bank-driver-buffers.rst`); its sign-off figures come from a whole `signoff run` at cce5d2b on that layout, SIGNOFF OPEN with 23 checks passed. The tracker is the layout of `runs/partitions-port-buffers.rst` (flow of 00af769 to 4368709), with its whole run at 4368709. The top was taken to a GDS against the final views of that tracker and of the earlier line bank, by the flow of commits 41e7c77 and d1ee960 (`runs/top-base-final-views.rst`); its figures come from a `signoff run` of every check but DRC and LVS at commit a67a8c9, which ended SIGNOFF FAIL with 19 checks passed and failed only on the pending rows of power, parasitics and record, which now pass and are removed, and from flat timing of that hierarchy. A second top on the new line bank, by the flow of a67a8c9, reached a GDS at -440.4 ps of setup and -358.4 ps of hold in the flow's extraction; of sign-off only its electrical check has run on it, whose port buffer item now passes (`runs/top-base-final-views.rst`). The design is not signed off. What is open at the line bank is routing (10 markers), LVS (one short), slack and electrical; at the tracker slack, routing, LVS, DRC and electrical; at the top routing, IR, slack, clocks, electrical and levels, with DRC and LVS not judged. The top's DRC was never judged: an earlier run finished 6 of the deck's 320 windows in 15 minutes on 8 cores, which puts the whole check at several hours of the machine after the layout is built. Its LVS grew to 49.0 GB, alone on this 47 GB machine, and was stopped by the kernel with no result, so it stands in `signoff/pending` as a fault of the command (`tool:`), with no own check in its place yet.
+The machine that held the earlier builds was replaced, so every level of the base revision was rebuilt by make from the committed files on an empty build folder (`runs/rebuild-base.rst`). The partitions were built by the flow of commit 32f8d7c, and the top by the flow of af0bca6, which adds clock gate copies and leaf cuts by span at the top. The partitions' sign-off figures come from whole `signoff run`s at af0bca6 on those layouts: the line bank ends SIGNOFF OPEN with 24 checks passed, the tracker SIGNOFF OPEN with 21. The rebuilt top has a GDS. Its figures come from the flow's own extraction, because no sign-off run of it has been started yet. The simulation figures come from the CI trial of commit 362a372 on a clean clone, which passed every job. The design is not signed off. Open at the line bank: routing and LVS (one short), and slack. Open at the tracker: slack, routing, DRC, LVS and electrical. At the top, the whole sign-off run, the target script, the scan shift simulation and flat timing are still to run on the new layout. Sign-off's LVS of the top needs swap: it ran on the second top with a 64 GB swap file beside the 47 GB of memory, and without swap it was stopped by the kernel (`runs/top-base-third.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -4.9 ps, with driver buffers at weak gates and repair to 150 ps; miss tracker -23.7 ps base; tracker -38.3 ps prefetch (earlier run); top +20.4 ps base on the partitions' final views | `runs/line-bank-driver-buffers.rst`, `runs/partitions-port-buffers.rst`, `runs/top-base-final-views.rst`, `runs/tracker-prefetch-third-placed.rst` |
 | Core clock after the clock tree | 1.0 ns, setup and hold met | line bank setup -31.2 ps, hold -35.2 ps; tracker setup -118.1 ps (clock gate enables), hold -32.9 ps; top setup -77.5 ps, hold -58.5 ps (flow estimate) | `runs/line-bank-driver-buffers.rst`, `runs/partitions-port-buffers.rst`, `runs/top-base-final-views.rst` |
-| Core clock, final layout, sign-off | 1.0 ns, setup and hold met | line bank setup -62.8 ps (388 endpoints), hold -34.0 ps fast (20 endpoints); tracker setup -165.1 ps, hold -28.8 ps; top setup -513.7 ps (2,073 endpoints), hold -244.9 ps fast, pulse width -169.8 ps on a clock leaf at 604 ps of slew (partitions as their timing views) | `signoff run`, `runs/line-bank-driver-buffers.rst`, `runs/partitions-port-buffers.rst`, `runs/top-base-final-views.rst` |
+| Core clock, final layout, sign-off | 1.0 ns, setup and hold met | line bank setup -69.2 ps (370 endpoints), hold -36.1 ps fast (24 endpoints); tracker setup -151.9 ps, hold -28.2 ps; top not yet run at sign-off (flow extraction: setup -150.2 ps, hold -98.1 ps fast; the second top read -466.0 ps and -358.4 ps at sign-off) | `signoff run` at af0bca6, `runs/rebuild-base.rst`, `runs/top-base-third.rst` |
 | Flat timing of the hierarchy, slow corner | setup and hold met | setup -519.9 ps, hold -241.1 ps (fast corner: -147.3 and -250.2 ps); the partitions' flops clocked 26.8 to 115.1 ps before the top's mean | `make flat-timing`, `runs/top-base-final-views.rst` |
 | Miss throughput, unit-stride loads that all miss | at least 2.8 elements a cycle | 2.900 (both revisions) | `test=workload` |
 | Hit throughput, unit-stride groups that all hit | at least 0.99 groups a cycle | 1.000 | `test=workload` |
@@ -29,8 +29,8 @@ The simulation figures below come from the CI run of commit 7ccdc36 (RTL of 74ff
 | SLVT share | at most 25% of cells | line bank 12.9% (final), miss tracker 10.7% base (final), top 3.5% (final) | target script |
 | Scan chains | at most 500 flops | line bank 12 of 388 or 389, miss tracker 24 of 334 or 335, top 100 of up to 403; shift simulation passes through every chain of the final line bank (4,665 flops), tracker (8,025) and top (37,657) | scan stitch reports, `make scan-sim-LEVEL` |
 | Cells (estimate) | 19,000 bank, 22,000 tracker, 12,000 top own | 26,471, 61,340 (base, memories mapped first), 30,094 at synthesis | synthesis reports |
-| Routing layers | partitions M6, top M7, power M8 and M9 | line bank and tracker routed on M2 to M6, with 10 and 40,625 router markers after eight and one detailed iterations; the top on M2 to M7, with 1,141 units of global overflow and 45,526 router markers after one iteration | `runs/line-bank-driver-buffers.rst`, `runs/partitions-port-buffers.rst`, `runs/top-base-final-views.rst` |
-| Static IR drop | 1.5% for each level | line bank 0.72% (5.0 mV), miss tracker 0.32% (2.2 mV), with ideal supplies at each partition's M6 pins; top 2.76% (19.4 mV, inside `u_line_bank_1`) fed at its 27 M9 pin shapes | `signoff run` at cce5d2b, 4368709 and a67a8c9 |
+| Routing layers | partitions M6, top M7, power M8 and M9 | line bank and tracker routed on M2 to M6, with 1 and 40,955 router markers after eight and one detailed iterations; the top on M2 to M7, with no global overflow and 46,605 router markers after one iteration | `runs/rebuild-base.rst` |
+| Static IR drop | 1.5% for each level | line bank passes, miss tracker 0.32% (2.2 mV), with ideal supplies at each partition's M6 pins; top 2.78% (19.5 mV, inside `u_line_bank_1`) on the second top, fed at its M9 pin shapes; not yet measured on the rebuilt top with denser M8 and M9 | `signoff run` at af0bca6, `runs/top-base-third.rst` |
 
 ## Status
 
@@ -50,10 +50,9 @@ Closed:
 - The project's own checks (`mk/checks.mk`): a scan shift simulation through every chain, a four-state reset simulation of every level (in CI), flat timing of the whole hierarchy, and target scripts.
 
 Open:
-- Timing. The line bank ends at -62.8 ps of setup at sign-off (388 endpoints, was -95.2 ps), on the element inputs' paths to the far SRAM column's write data, and at -34.0 ps of hold at the fast corner (20 endpoints, the tag SRAMs' enable and address from the lookup inputs) (`runs/line-bank-driver-buffers.rst`). The tracker ends at -165.1 ps, on the enables of its tag clock gates, which are clocked about 149 ps before the registers that compute them, and at -28.8 ps of hold on its lookup inputs (`runs/partitions-port-buffers.rst`). Copies of those gates beside their registers made it worse (`runs/tracker-gate-copies-trial.rst`); the tag registers' own outputs have 591 ps to spare, so a later clock for those gates is the next step, once the 13 chains that end on tag registers end elsewhere.
-- Routing. The line bank's eight detailed iterations leave 10 router markers in three places and one LVS short; the last three iterations changed little. The tracker's single iteration (48.5 minutes on 10 threads) leaves 40,625 markers and 2,357 shorts, so its DRC and LVS items stay open. The ECO stage (`make eco-LEVEL`) made the line bank's setup worse once its changed nets were routed again, so it is kept out of the default flow (`runs/line-bank-eco-trial.rst`).
-- The top (`runs/top-base-final-views.rst`). Its global route kept 1,141 units of overflow in the first rows above the pin band, mostly over `u_line_bank_2`, and it now goes on to detailed routing without repair at global route, since that repair includes a hold repair that had not ended in 52 minutes and a second 70-minute route. Its single detailed iteration leaves 45,526 router markers. At sign-off it misses setup by 513.7 ps and hold by 244.9 ps; a clock leaf behind one of the writeback buffer's clock gates spans 141 um with 14 registers and reaches them at 604 ps of slew, which also fails pulse width; the static IR drop is 2.76% with the supply fed at its 27 M9 pin shapes. Its DRC is not judged, and sign-off's LVS needs more memory than the machine has.
-- Scan port buffers on the layouts built so far: the line bank's `scan_out[0]` and `scan_out[11]`, the tracker's 14 `scan_in` ports and five of the top's `scan_out` ports meet logic with no buffer. The scan stitch now adds them, but no layout here has been stitched since.
+- Timing. On the rebuilt layouts the line bank ends at -69.2 ps of setup at sign-off (370 endpoints, the element inputs' paths to the far SRAM column's write data) and at -36.1 ps of hold at the fast corner (24 endpoints, the tag SRAMs' enable and address from the lookup inputs). The tracker ends at -151.9 ps, on the enables of its tag clock gates, and at -28.2 ps of hold on its lookup inputs (`runs/rebuild-base.rst`). Copies of those gates beside their registers made the tracker worse (`runs/tracker-gate-copies-trial.rst`). The tag registers' outputs have 591 ps to spare, so the next step is a later clock for those gates, once the 13 chains that end on tag registers end elsewhere.
+- Routing. The line bank's eight detailed iterations leave one router marker, a short between VDD and a signal on M3, which is also its one LVS short. The tracker's single iteration leaves 40,955 markers (49,376 in sign-off's list) and 2,475 LVS shorts, so its DRC and LVS items stay open. The ECO stage (`make eco-LEVEL`) made the line bank's setup worse once its changed nets were routed again, so it stays out of the default flow (`runs/line-bank-eco-trial.rst`).
+- The top (`runs/rebuild-base.rst`, `runs/top-base-third.rst`). The global route now ends with no overflow: M8 and M9 straps every 10.8 um, and 5% of M4 to M7 held back. At the tree, each clock gate whose registers spread over 150 um gets copies, which took hold at global route from -185/-210 ps to -73.5/-117.4 ps. The rebuilt top's single detailed iteration leaves 46,605 router markers. The final stage's extraction reads setup -150.2 ps and hold -67.5 ps slow and -98.1 ps fast; there is no hold repair after global route at the top. Its whole sign-off run, with DRC and with LVS (which needs swap), target script, scan shift simulation and flat timing are still to run on this layout. On the second top, sign-off read setup -466.0 ps, hold -358.4 ps, IR 2.78%, and LVS 2,201 shorts.
 - The prefetch revision is placed at the top on the strip floorplan, 81.6 ps short on the prefetch loop into the far line bank; its tracker has a clock tree and neither is routed (`runs/top-prefetch-strip.rst`).
 - The cell counts are far over the plan's estimates; `MISS_ENTRIES` stays at 40 for the throughput goal.
 

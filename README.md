@@ -41,7 +41,7 @@ Closed:
 - The RTL of all three levels in both revisions, at full size with 40 miss entries, and the self-checking testbench, which passes all twelve runs on both revisions at every level. Coverage is over 90% of lines and branches at every level, in CI. The mutant check passes at every level, the top's in CI.
 - Two Murphi models (`make model`) and a reference model; both counterexamples the models found are fixed and have testbench cases.
 - The flow from RTL to GDS at every level, by make: synthesis, floorplan, scan, power grid, placement, clock tree with the SRAMs on the register tree and the partitions on branches of their own, repair at both corners with the SDC read again after the tree, global and detailed routing, fill, GDS, and timing views of each partition for each corner in a session of its own.
-- Every level has a GDS. The line bank and the tracker have a whole `signoff run` on their latest layouts (`runs/line-bank-driver-buffers.rst`, `runs/partitions-port-buffers.rst`); the line bank's ends SIGNOFF OPEN. The top, built on the partitions' final views, has a run of every check but DRC and LVS, flat timing, its target script and a scan shift simulation through all 100 chains (`runs/top-base-final-views.rst`). Every open item is listed in `signoff/pending` with its figures.
+- Every level has a GDS, rebuilt from the committed files (`runs/rebuild-base.rst`). The line bank and the tracker have a whole `signoff run` on these layouts, SIGNOFF OPEN at both, and their target scripts and scan shift simulations pass. The rebuilt top has no sign-off run yet. An earlier top, now gone with the old machine, had every check but DRC and LVS, flat timing, its target script and a scan shift simulation through all 100 chains (`runs/top-base-final-views.rst`). Every open item is listed in `signoff/pending`.
 - The line bank's sign-off passes DRC (on the windows the deck drew), parasitics, power, IR, gate-level simulation and clocks, and its slew items; the tracker's passes parasitics, power and clocks; the top's passes parasitics, power and gate-level simulation. The parasitics item had failed on every level because OpenSTA read the extracted internal nodes of nets named after output ports as pins; the final stage renames those nets (`runs/partitions-port-buffers.rst`).
 - Placement buffers every port, and the scan stitch now buffers the `scan_in` and `scan_out` ports, which placement had left alone (commits 5c89fc2 and a67a8c9; on the tracker's placement every one of its 48 scan ports then has a buffer). The layouts of this README were stitched before.
 - The partitions' clocks at the top come from branches of their own, balanced against the top's registers: on placement parasitics each partition's flops are within 49 ps of the top's mean (`runs/top-base-final-views.rst`).

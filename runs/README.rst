@@ -317,6 +317,37 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 53.3%
      - 588.38 x 328.05
 
+   * - ``vdb_line_bank``
+     - base, rebuilt from the committed files (flow of 32f8d7c, and again at 0726d3b)
+     - final, eight routing iterations, GDS, whole sign-off run
+     - -68.6
+     - -7,395
+     - -35.8
+     - 0
+     - 1
+     - 58.0%
+     - 97.42 x 193.05
+   * - ``vdb_miss_tracker``
+     - base, rebuilt from the committed files (flow of 32f8d7c, and again at 0726d3b)
+     - final, one routing iteration, GDS, whole sign-off run
+     - -151.9
+     - -104,322
+     - -27.5
+     - 0
+     - 40,955
+     - 56.8%
+     - 122.80 x 122.85
+   * - ``vdb_top``
+     - base, rebuilt on the partitions' final views, clock gate copies and leaf cuts by span (flow of af0bca6, and again at 0726d3b)
+     - final, one routing iteration, GDS, whole sign-off run
+     - -150.2
+     - -47,533
+     - -98.1
+     - 0
+     - 46,605
+     - 53.3%
+     - 588.38 x 328.05
+
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
 Records:
@@ -351,5 +382,8 @@ Records:
 - ``line-bank-driver-buffers.rst``: the line bank with a driver buffer at each weak gate of a long net, repair that keeps its buffers, eight routing iterations and its whole sign-off run; buffers for the scan ports
 - ``tracker-gate-copies-trial.rst``: copies of the tracker's tag clock gates beside their registers (withdrawn), and the slack that a later clock for those gates would use
 - ``top-base-final-views.rst``: the top on the partitions' final views, to GDS without repair at global route, its sign-off run without DRC and LVS, and flat timing
+- ``top-base-third.rst``: the second top's whole sign-off run, cut off before DRC ended, and a third top whose global route has no overflow
+- ``rebuild-base.rst``: every level rebuilt from the committed files on a new machine, with the partitions' sign-off runs and the top's clock gate copies
+- ``top-base-signoff.rst``: every level rebuilt again with the same figures, a stopped trial of more routing iterations on the tracker, and the top's whole sign-off run, target script, scan shift simulation and flat timing
 
-Pictures of the placed levels are in ``pictures/``: cells in grey, macros and partitions in blue, signal pins in red.
+Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

@@ -6,31 +6,31 @@ Quelimane-VDB is the strided-merge vector data buffer between the four element l
 
 The line bank as placed for its latest GDS (`runs/line-bank-driver-buffers.rst`): eight data SRAMs in two columns, the two tag SRAMs at the north end of the channel, and the logic spread over the channel between them.
 
-The machine that held the earlier builds was replaced, so every level of the base revision was rebuilt by make from the committed files on an empty build folder (`runs/rebuild-base.rst`). The partitions were built by the flow of commit 32f8d7c, and the top by the flow of af0bca6, which adds clock gate copies and leaf cuts by span at the top. The partitions' sign-off figures come from whole `signoff run`s at af0bca6 on those layouts: the line bank ends SIGNOFF OPEN with 24 checks passed, the tracker SIGNOFF OPEN with 21. The rebuilt top has a GDS. Its figures come from the flow's own extraction, because no sign-off run of it has been started yet. The simulation figures come from the CI trial of commit 362a372 on a clean clone, which passed every job. The design is not signed off. Open at the line bank: routing and LVS (one short), and slack. Open at the tracker: slack, routing, DRC, LVS and electrical. At the top, the whole sign-off run, the target script, the scan shift simulation and flat timing are still to run on the new layout. Sign-off's LVS of the top needs swap: it ran on the second top with a 64 GB swap file beside the 47 GB of memory, and without swap it was stopped by the kernel (`runs/top-base-third.rst`).
+The machine was replaced twice, so every level of the base revision was rebuilt by make from the committed files on an empty build folder, the second time at commit 0726d3b, whose flow is that of af0bca6; every stage figure repeated to the last digit (`runs/rebuild-base.rst`, `runs/top-base-signoff.rst`). Every level now has a whole `signoff run` with `--record` at 0726d3b on these layouts, and the figures below come from those runs unless a row says otherwise: the line bank ends SIGNOFF OPEN with 24 checks passed, the tracker SIGNOFF OPEN with 21, and the top SIGNOFF OPEN with 21, its first whole run with a verdict (DRC and LVS included). The top's target script, scan shift simulation and flat timing ran on the same layouts. The simulation figures come from the CI trial of commit 362a372 on a clean clone, which passed every job; the commits since change only docs, run records and `signoff/pending`. The design is not signed off. Open at the line bank: routing and LVS (one short), and slack. Open at the tracker: slack, routing, DRC, LVS and electrical. Open at the top: slack, routing, DRC, LVS, IR, clocks, electrical, and levels (the partitions are open). Sign-off's LVS of the top needs swap on this 47 GB machine (`runs/top-base-third.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, placed | 1.0 ns, WNS within about 50 ps | line bank -4.9 ps, with driver buffers at weak gates and repair to 150 ps; miss tracker -23.7 ps base; tracker -38.3 ps prefetch (earlier run); top +20.4 ps base on the partitions' final views | `runs/line-bank-driver-buffers.rst`, `runs/partitions-port-buffers.rst`, `runs/top-base-final-views.rst`, `runs/tracker-prefetch-third-placed.rst` |
-| Core clock after the clock tree | 1.0 ns, setup and hold met | line bank setup -31.2 ps, hold -35.2 ps; tracker setup -118.1 ps (clock gate enables), hold -32.9 ps; top setup -77.5 ps, hold -58.5 ps (flow estimate) | `runs/line-bank-driver-buffers.rst`, `runs/partitions-port-buffers.rst`, `runs/top-base-final-views.rst` |
-| Core clock, final layout, sign-off | 1.0 ns, setup and hold met | line bank setup -69.2 ps (370 endpoints), hold -36.1 ps fast (24 endpoints); tracker setup -151.9 ps, hold -28.2 ps; top not yet run at sign-off (flow extraction: setup -150.2 ps, hold -98.1 ps fast; the second top read -466.0 ps and -358.4 ps at sign-off) | `signoff run` at af0bca6, `runs/rebuild-base.rst`, `runs/top-base-third.rst` |
-| Flat timing of the hierarchy, slow corner | setup and hold met | setup -519.9 ps, hold -241.1 ps (fast corner: -147.3 and -250.2 ps); the partitions' flops clocked 26.8 to 115.1 ps before the top's mean | `make flat-timing`, `runs/top-base-final-views.rst` |
+| Core clock after the clock tree | 1.0 ns, setup and hold met | line bank setup -24.8 ps, hold -35.2 ps; tracker setup -118.1 ps (clock gate enables), hold -32.9 ps; top setup -75.4 ps, hold -71.2 ps (flow estimate) | `runs/top-base-signoff.rst` |
+| Core clock, final layout, sign-off | 1.0 ns, setup and hold met | line bank setup -69.2 ps (370 endpoints), hold -36.1 ps fast (24 endpoints); tracker setup -151.9 ps, hold -28.2 ps; top setup -204.0 ps (scan inputs into `u_line_bank_3`; -150.2 ps in the flow's extraction, which leaves `scan_en` free), output setup -399.7 ps, hold -98.1 ps fast (2,398 endpoints) | `signoff run` at 0726d3b, `runs/top-base-signoff.rst` |
+| Flat timing of the hierarchy, slow corner | setup and hold met | setup -224.4 ps (`u_line_bank_3`'s inputs), hold -105.8 ps (fast corner: setup +56.1 ps, hold -99.2 ps on `u_line_bank_1`'s outputs); on the routes' parasitics the partitions' flops are clocked 7.4 to 82.5 ps before the top's mean | `make flat-timing` on sign-off's extractions, `runs/top-base-signoff.rst` |
 | Miss throughput, unit-stride loads that all miss | at least 2.8 elements a cycle | 2.900 (both revisions) | `test=workload` |
 | Hit throughput, unit-stride groups that all hit | at least 0.99 groups a cycle | 1.000 | `test=workload` |
 | Hit latency without contention | at most 8 cycles | 7 (8 for a group's second pair of lines) | `test=workload`, `test=hits_merges` |
 | Testbench | every run passes, at most 12 runs under 40 s | 12 of 12 on both revisions, about 20 s on base | `signoff run --only lock,design,bench`, every level |
 | Coverage | 90% of lines and of branches | lines 100% everywhere; branches: line bank 100%, tracker 98.2% base and 99.6% prefetch, top 99.0% base and 99.8% prefetch | `signoff run --only coverage`, every level, in CI |
-| Mutants | 26 of 30 and 14 of 20 caught | line bank 27 of 30 and 20 of 20; tracker 26 of 30 and 18 of 20; top 28 of 30 and 17 of 20 | `signoff run --only mutants` at each level; the top's in CI |
+| Mutants | 26 of 30 and 14 of 20 caught | line bank 27 of 30 and 20 of 20; tracker 26 of 30 and 18 of 20; top 28 of 30 and 17 of 20 | `signoff run` at each level, the top's also in CI; fourteen survivors still need bench cases (`runs/top-base-signoff.rst`) |
 | Gate-level simulation | every run passes on the synthesised and final netlists, from random starts and from all ones | pass on the final line bank, base tracker and base top | `signoff run` on each level's final layout |
 | Clock-domain crossings | every crossing listed and of its scheme's structure | pass on the final line bank, tracker and top | `signoff run` |
 | Line bank utilization at freeze | 53% | 52.6% (58.0% on the final layout, with port, driver, repair and hold buffers) | target script on the final layout |
 | Miss tracker utilization at freeze | 49% base, at most 53% prefetch | 49.5% base (56.8% on the final layout); 52.1% prefetch (placed) | target script on the final layout; `runs/tracker-prefetch-third-placed.rst` |
 | Channels between partitions | at most 12 um | 8.64 um | target script on the top's final database |
 | Top outline | about 2:1 | 590.5 x 330.2 um (1.79:1), with a 124.2 um strip that holds every top cell | `runs/top-base-strip.rst`, `runs/top-base-first-gds.rst` |
-| SLVT share | at most 25% of cells | line bank 12.9% (final), miss tracker 10.7% base (final), top 3.5% (final) | target script |
+| SLVT share | at most 25% of cells | line bank 12.5%, miss tracker 10.6% base, top 5.6% (final layouts) | target script, `runs/top-base-signoff.rst` |
 | Scan chains | at most 500 flops | line bank 12 of 388 or 389, miss tracker 24 of 334 or 335, top 100 of up to 403; shift simulation passes through every chain of the final line bank (4,665 flops), tracker (8,025) and top (37,657) | scan stitch reports, `make scan-sim-LEVEL` |
 | Cells (estimate) | 19,000 bank, 22,000 tracker, 12,000 top own | 26,471, 61,340 (base, memories mapped first), 30,094 at synthesis | synthesis reports |
-| Routing layers | partitions M6, top M7, power M8 and M9 | line bank and tracker routed on M2 to M6, with 1 and 40,955 router markers after eight and one detailed iterations; the top on M2 to M7, with no global overflow and 46,605 router markers after one iteration | `runs/rebuild-base.rst` |
-| Static IR drop | 1.5% for each level | line bank passes, miss tracker 0.32% (2.2 mV), with ideal supplies at each partition's M6 pins; top 2.78% (19.5 mV, inside `u_line_bank_1`) on the second top, fed at its M9 pin shapes; not yet measured on the rebuilt top with denser M8 and M9 | `signoff run` at af0bca6, `runs/top-base-third.rst` |
+| Routing layers | partitions M6, top M7, power M8 and M9 | line bank and tracker routed on M2 to M6, with 1 and 40,955 router markers after eight and one detailed iterations; the top on M2 to M7, with no global overflow and 46,605 router markers after one iteration (63,953 in sign-off's list) | `runs/top-base-signoff.rst` |
+| Static IR drop | 1.5% for each level | line bank passes, miss tracker 0.32% (2.2 mV), with ideal supplies at each partition's M6 pins; top 2.06% on VDD and 1.99% on VSS (14.4 mV, inside `u_line_bank_1`), fed at its M9 pin shapes | `signoff run` at 0726d3b |
 
 ## Status
 
@@ -41,18 +41,19 @@ Closed:
 - The RTL of all three levels in both revisions, at full size with 40 miss entries, and the self-checking testbench, which passes all twelve runs on both revisions at every level. Coverage is over 90% of lines and branches at every level, in CI. The mutant check passes at every level, the top's in CI.
 - Two Murphi models (`make model`) and a reference model; both counterexamples the models found are fixed and have testbench cases.
 - The flow from RTL to GDS at every level, by make: synthesis, floorplan, scan, power grid, placement, clock tree with the SRAMs on the register tree and the partitions on branches of their own, repair at both corners with the SDC read again after the tree, global and detailed routing, fill, GDS, and timing views of each partition for each corner in a session of its own.
-- Every level has a GDS, rebuilt from the committed files (`runs/rebuild-base.rst`). The line bank and the tracker have a whole `signoff run` on these layouts, SIGNOFF OPEN at both, and their target scripts and scan shift simulations pass. The rebuilt top has no sign-off run yet. An earlier top, now gone with the old machine, had every check but DRC and LVS, flat timing, its target script and a scan shift simulation through all 100 chains (`runs/top-base-final-views.rst`). Every open item is listed in `signoff/pending`.
-- The line bank's sign-off passes DRC (on the windows the deck drew), parasitics, power, IR, gate-level simulation and clocks, and its slew items; the tracker's passes parasitics, power and clocks; the top's passes parasitics, power and gate-level simulation. The parasitics item had failed on every level because OpenSTA read the extracted internal nodes of nets named after output ports as pins; the final stage renames those nets (`runs/partitions-port-buffers.rst`).
+- Every level of the base revision has a GDS and a whole `signoff run` at 0726d3b, rebuilt from the committed files (`runs/rebuild-base.rst`, `runs/top-base-signoff.rst`): SIGNOFF OPEN at all three, with 24, 21 and 21 checks passed and every open item listed in `signoff/pending`. The top's run is its first with a verdict, DRC and LVS included. Target scripts and scan shift simulations pass at every level (the top's through all 100 chains and 37,657 flops), and flat timing of the hierarchy ran on sign-off's extractions.
+- The line bank's sign-off passes DRC (on the windows the deck drew), parasitics, power, IR, gate-level simulation and clocks, and its slew items; the tracker's passes parasitics, power and clocks; the top's passes parasitics, power, gate-level simulation, structure, crossings, the RTL proof, equivalence, macros, corners and the constraint checks. The parasitics item had failed on every level because OpenSTA read the extracted internal nodes of nets named after output ports as pins; the final stage renames those nets (`runs/partitions-port-buffers.rst`).
 - Placement buffers every port, and the scan stitch now buffers the `scan_in` and `scan_out` ports, which placement had left alone (commits 5c89fc2 and a67a8c9; on the tracker's placement every one of its 48 scan ports then has a buffer). The layouts of this README were stitched before.
-- The partitions' clocks at the top come from branches of their own, balanced against the top's registers: on placement parasitics each partition's flops are within 49 ps of the top's mean (`runs/top-base-final-views.rst`).
+- The partitions' clocks at the top come from branches of their own, balanced against the top's registers: on placement parasitics each partition's flops are within 38.9 ps of the top's mean (`runs/top-base-signoff.rst`). On the routes' parasitics they are 7.4 to 82.5 ps early (flat timing).
 - The tracker's RTL proof passes on its layout rebuilt with memories mapped first (`runs/tracker-base-rebuilt.rst`), and the top's structure check passes, with each of its 36 unread input bits traced to the interface and listed.
 - Gate-level simulation of the line bank, the base tracker and the base top passes every run on their latest layouts. The testbench no longer judges the ports before the first reset has acted, and three assertions wait for that reset.
 - The project's own checks (`mk/checks.mk`): a scan shift simulation through every chain, a four-state reset simulation of every level (in CI), flat timing of the whole hierarchy, and target scripts.
 
 Open:
 - Timing. On the rebuilt layouts the line bank ends at -69.2 ps of setup at sign-off (370 endpoints, the element inputs' paths to the far SRAM column's write data) and at -36.1 ps of hold at the fast corner (24 endpoints, the tag SRAMs' enable and address from the lookup inputs). The tracker ends at -151.9 ps, on the enables of its tag clock gates, and at -28.2 ps of hold on its lookup inputs (`runs/rebuild-base.rst`). Copies of those gates beside their registers made the tracker worse (`runs/tracker-gate-copies-trial.rst`). The tag registers' outputs have 591 ps to spare, so the next step is a later clock for those gates, once the 13 chains that end on tag registers end elsewhere.
-- Routing. The line bank's eight detailed iterations leave one router marker, a short between VDD and a signal on M3, which is also its one LVS short. The tracker's single iteration leaves 40,955 markers (49,376 in sign-off's list) and 2,475 LVS shorts, so its DRC and LVS items stay open. The ECO stage (`make eco-LEVEL`) made the line bank's setup worse once its changed nets were routed again, so it stays out of the default flow (`runs/line-bank-eco-trial.rst`).
-- The top (`runs/rebuild-base.rst`, `runs/top-base-third.rst`). The global route now ends with no overflow: M8 and M9 straps every 10.8 um, and 5% of M4 to M7 held back. At the tree, each clock gate whose registers spread over 150 um gets copies, which took hold at global route from -185/-210 ps to -73.5/-117.4 ps. The rebuilt top's single detailed iteration leaves 46,605 router markers. The final stage's extraction reads setup -150.2 ps and hold -67.5 ps slow and -98.1 ps fast; there is no hold repair after global route at the top. Its whole sign-off run, with DRC and with LVS (which needs swap), target script, scan shift simulation and flat timing are still to run on this layout. On the second top, sign-off read setup -466.0 ps, hold -358.4 ps, IR 2.78%, and LVS 2,201 shorts.
+- Routing. The line bank's eight detailed iterations leave one router marker, a short between VDD and a signal on M3, which is also its one LVS short. The tracker's single iteration leaves 40,955 markers (49,376 in sign-off's list) and 2,475 LVS shorts, so its DRC and LVS items stay open. The ECO stage (`make eco-LEVEL`) made the line bank's setup worse once its changed nets were routed again, so it stays out of the default flow (`runs/line-bank-eco-trial.rst`). A trial of eight detailed iterations on the tracker was stopped in its second iteration, still at 40,777 violations, to free memory for the top's LVS (`runs/top-base-signoff.rst`).
+- Bench. The mutant check passes at every level, but fourteen mutants survive (three at the line bank, six at the tracker, five at the top, listed in `runs/top-base-signoff.rst`), and each still needs a case that catches it.
+- The top (`runs/top-base-signoff.rst`). The global route ends with no overflow: M8 and M9 straps every 10.8 um, and 5% of M4 to M7 held back. At the tree, each clock gate whose registers spread over 150 um gets copies, and long leaves are cut by span: against the second top, clock slew misses fell from 967 pins to 43, the worst hold from -358 ps to -98 ps and the worst setup from -466 ps to -204 ps at sign-off. Open: setup -204.0 ps on the scan inputs into `u_line_bank_3` in func mode and output setup -399.7 ps on its scan outputs; hold -98.1 ps at the fast corner on 2,398 endpoints, with no hold repair after global route at the top; the single detailed iteration leaves 46,605 router markers (63,953 in sign-off's list), 11,351 DRC markers on the windows drawn and 2,043 LVS shorts; IR 2.06%, inside the line banks; port skew 80.3 ps and clock slew 231.7 ps on 43 pins; 1,505 pins over the slew limit.
 - The prefetch revision is placed at the top on the strip floorplan, 81.6 ps short on the prefetch loop into the far line bank; its tracker has a clock tree and neither is routed (`runs/top-prefetch-strip.rst`).
 - The cell counts are far over the plan's estimates; `MISS_ENTRIES` stays at 40 for the throughput goal.
 

@@ -150,3 +150,5 @@ What stays open at the top
 - Hold: there is no hold repair after global route at the top, and 2,398 endpoints miss at the fast corner.
 - The scan ports of ``u_line_bank_3`` in func mode carry the worst setup and output setup misses.
 - IR: the drop lies inside the line banks, whose own grids end on M6.
+
+CI trial of commit 4710b4a on a clean clone with an empty HOME: all 14 jobs passed in 17 min 12 s.

@@ -6,7 +6,7 @@ Quelimane-VDB is the strided-merge vector data buffer between the four element l
 
 The line bank as placed for its latest GDS (`runs/line-bank-driver-buffers.rst`): eight data SRAMs in two columns, the two tag SRAMs at the north end of the channel, and the logic spread over the channel between them.
 
-The machine was replaced twice, so every level of the base revision was rebuilt by make from the committed files on an empty build folder, the second time at commit 0726d3b, whose flow is that of af0bca6; every stage figure repeated to the last digit (`runs/rebuild-base.rst`, `runs/top-base-signoff.rst`). Every level now has a whole `signoff run` with `--record` at 0726d3b on these layouts, and the figures below come from those runs unless a row says otherwise: the line bank ends SIGNOFF OPEN with 24 checks passed, the tracker SIGNOFF OPEN with 21, and the top SIGNOFF OPEN with 21, its first whole run with a verdict (DRC and LVS included). The top's target script, scan shift simulation and flat timing ran on the same layouts. The simulation figures come from the CI trial of commit 362a372 on a clean clone, which passed every job; the commits since change only docs, run records and `signoff/pending`. The design is not signed off. Open at the line bank: routing and LVS (one short), and slack. Open at the tracker: slack, routing, DRC, LVS and electrical. Open at the top: slack, routing, DRC, LVS, IR, clocks, electrical, and levels (the partitions are open). Sign-off's LVS of the top needs swap on this 47 GB machine (`runs/top-base-third.rst`).
+The machine was replaced twice, so every level of the base revision was rebuilt by make from the committed files on an empty build folder, the second time at commit 0726d3b, whose flow is that of af0bca6; every stage figure repeated to the last digit (`runs/rebuild-base.rst`, `runs/top-base-signoff.rst`). Every level now has a whole `signoff run` with `--record` at 0726d3b on these layouts, and the figures below come from those runs unless a row says otherwise: the line bank ends SIGNOFF OPEN with 24 checks passed, the tracker SIGNOFF OPEN with 21, and the top SIGNOFF OPEN with 21, its first whole run with a verdict (DRC and LVS included). The top's target script, scan shift simulation and flat timing ran on the same layouts. The simulation figures come from the CI trial of commit 4710b4a on a clean clone with an empty HOME, which passed all 14 jobs in 17 min 12 s. The design is not signed off. Open at the line bank: routing and LVS (one short), and slack. Open at the tracker: slack, routing, DRC, LVS and electrical. Open at the top: slack, routing, DRC, LVS, IR, clocks, electrical, and levels (the partitions are open). Sign-off's LVS of the top needs swap on this 47 GB machine (`runs/top-base-third.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

@@ -322,11 +322,14 @@ proc input_iterms {net} {
 # run after the first gets a twin of the leaf buffer at its centre, fed from
 # the same net, so that every sink keeps the same number of stages. Runs of
 # equal counts, as an earlier flow cut them, kept a gap of 90 um in one run.
+# The trees below clock gates name their leaves clknet_N_N__leaf_GATE: an
+# earlier flow matched only clknet_leaf_*, and one such leaf on the top fed
+# ten writeback places over 70 um with 251 um of wire at 374 ps of slew.
 set leaf_span [expr {[env_or CTS_LEAF_SPAN_UM 0] * [$block getDbUnitsPerMicron]}]
 set split_index 0
 if {$leaf_span > 0} {
     foreach net [$block getNets] {
-        if {![string match clknet_leaf_* [$net getName]]} {
+        if {![string match clknet_*leaf_* [$net getName]]} {
             continue
         }
         set driver [net_driver $net]
@@ -352,6 +355,110 @@ if {$leaf_span > 0} {
     }
 }
 puts "$split_index leaf buffer twins for long leaves"
+
+# Each clock gate's subtree is built on its own, and the tree builder's
+# latency balancing left the gated registers of the top up to 120 ps before
+# the free ones, which failed hold and port skew there. With
+# CTS_GATE_BALANCE_PS set, a gate whose registers come earlier than the free
+# registers' mean by more than that gets tree buffers in series ahead of its
+# clock pin, each worth CTS_GATE_STEP_PS.
+proc gate_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [input_iterms $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+set gate_balance [env_or CTS_GATE_BALANCE_PS 0]
+if {$gate_balance > 0} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    dict for {clock_name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set arrivals [sta::get_full_name $pin] [list $clock_name [expr {[dict get $corners slow] * 1e12}]]
+        }
+    }
+    set gates {}
+    set gated [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output ""
+        set clock_iterm ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set clock_iterm $iterm
+            }
+        }
+        if {$output eq "" || $clock_iterm eq ""} {
+            continue
+        }
+        set times {}
+        foreach sink [gate_sinks [$output getNet]] {
+            set sink [string map {\\ ""} $sink]
+            if {[dict exists $arrivals $sink]} {
+                lassign [dict get $arrivals $sink] clock_name time
+                lappend times $time
+                dict set gated $sink 1
+            }
+        }
+        if {[llength $times]} {
+            lappend gates [list $inst $clock_iterm $clock_name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        }
+    }
+    set free [dict create]
+    dict for {sink entry} $arrivals {
+        if {![dict exists $gated $sink]} {
+            lassign $entry clock_name time
+            dict lappend free $clock_name $time
+        }
+    }
+    set step [env_or CTS_GATE_STEP_PS 20]
+    set delay_index 0
+    foreach gate $gates {
+        lassign $gate inst clock_iterm clock_name mean
+        if {![dict exists $free $clock_name]} {
+            continue
+        }
+        set times [dict get $free $clock_name]
+        set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {$target - $mean <= $gate_balance || $count < 1} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set net [$clock_iterm getNet]
+        for {set k 0} {$k < $count} {incr k} {
+            set net [buffer_loads $net [list $clock_iterm] clkbuf_gate_delay_$delay_index $x $y]
+            incr delay_index
+        }
+        puts [format "%s: registers at %.1f ps against the free registers' %.1f, %d buffers ahead of its clock" \
+            [$inst getName] $mean $target $count]
+    }
+    puts "$delay_index buffers ahead of clock gates"
+    if {$delay_index} {
+        detailed_placement
+    }
+}
 
 # Branches of the hardened blocks. Each block's clock pin is fed by a chain
 # of tree buffers from the net that it was on, which leads through the
@@ -540,7 +647,6 @@ if {[llength $branches]} {
         set offset [dict get $offsets [dict get $branch index]]
         if {![dict exists $late $key] || [dict get $late $key] < $offset} {
             dict set late $key $offset
-            dict set late_root $key [dict get $branch root]
         }
     }
     set root_delays 0
@@ -553,7 +659,11 @@ if {[llength $branches]} {
                 lappend loads $input
             }
         }
-        lassign [[dict get $late_root $key] getLocation] x y
+        # The buffers stand at the net's driver. Placed at the late branch's
+        # root buffer, 133 um from the driver on the top, they took the free
+        # registers' root there and back, and those registers came 70 ps after
+        # the gated ones.
+        lassign [driver_location $net] x y
         for {set k 0} {$k < $count} {incr k} {
             set net [buffer_loads $net $loads clkdly_root_$root_delays $x $y]
             set loads [input_iterms $net]

@@ -65,9 +65,11 @@ foreach name $row {
 # 10 um further north stood under 10%. The global route then overflowed by
 # 830 units right there, above the lookup pins of u_line_bank_2, where the
 # wires from the pins below meet those that run along the edge to the far
-# banks. The rows of a band 5.4 um tall along that edge go too, so that the
-# wires leave the pins before they meet the cells' own.
-set pin_band 5.4
+# banks. The rows of a band along that edge go too, so that the wires leave
+# the pins before they meet the cells' own. With a band of 5.4 um, the first
+# 4.6 um of rows above it held 7% of the placed cell area and 35% of the
+# router's markers after two iterations, so the band is now 10.8 um.
+set pin_band 10.8
 set strip_floor [expr {round($row_top * $units)}]
 set band_top [expr {round(($row_top + $pin_band) * $units)}]
 foreach site_row [$block getRows] {

@@ -17,9 +17,10 @@ vdb_line_bank_DROUTE_END_ITER := 7
 # (flow/place.tcl), routes like the line bank: up to eight iterations, ending
 # earlier once no marker is left.
 vdb_miss_tracker_DROUTE_END_ITER := 7
-# The top's first iteration took 36 minutes on 8 threads at 0726d3b, so it
-# now runs two, to show whether its count falls like the line bank's.
-vdb_top_DROUTE_END_ITER := 1
+# The top's two iterations at the reshaped outline took 60 and 55 minutes on
+# 8 threads and left 71,492 and 35,996 markers, a fall like the tracker's
+# first two, which converged in eight.
+vdb_top_DROUTE_END_ITER := 7
 
 # setup repair after the clock tree on the miss tracker: only the worst
 # endpoint, five passes, without the last gasp
@@ -37,9 +38,11 @@ vdb_line_bank_CTS_SETTINGS := CTS_REPAIR_OPTIONS=-skip_buffer_removal
 # placement's estimate, the short branches to u_line_bank_0 and _1 3 to 10 ps
 # earlier, and the long ones 31 ps (tracker), 34 ps (u_line_bank_3) and 65 ps
 # (u_line_bank_2) later. CTS_BLOCK_LEAD_PS aims each block's flops by that
-# difference from the registers' mean (flow/cts.tcl).
+# difference from the registers' mean (flow/cts.tcl). Gates whose registers
+# come more than 15 ps before the free registers get buffers ahead of them.
 vdb_top_CTS_SETTINGS := CTS_LEAF_SPAN_UM=60 CTS_GATE_SPAN_UM=150 \
-    CTS_BLOCK_LEAD_PS="u_line_bank_0 35 u_line_bank_1 28 u_miss_tracker -6 u_line_bank_2 -40 u_line_bank_3 -9"
+    CTS_BLOCK_LEAD_PS="u_line_bank_0 35 u_line_bank_1 28 u_miss_tracker -6 u_line_bank_2 -40 u_line_bank_3 -9" \
+    CTS_GATE_BALANCE_PS=15
 vdb_line_bank_ROUTE_SETTINGS := ROUTE_REPAIR_OPTIONS=-skip_buffer_removal
 # Its markers after one iteration lay on M2 (57%) and M3 (26%), where the
 # cells' pins are reached, so global routing holds back more of those two.

@@ -56,9 +56,10 @@ The tools needed are the installed `signoff` command (the project's sign-off), Y
 | `make scan-sim-LEVEL`, `xprop-LEVEL`, `targets-LEVEL`, `flat-timing`, `marker-map-LEVEL`, `compare-revisions` | The project's own checks (`mk/checks.mk`) |
 | `make handoff-LEVEL` | The hand-off views of a level (`doc/integration.rst`) |
 | `signoff run signoff/LEVEL.toml -D revision=base` | Sign-off of a level |
+| `make signoff` | Both revisions from an empty build folder: every level to GDS with its views, `signoff run --record` of each level, the own checks and the hand-off views, one run at a time (`NUM_THREADS=8` and `signoff -j 8` unless `NUM_THREADS` or `SIGNOFF_JOBS` is set). It fails when any step fails, after running the rest, and lists the failed steps at the end. It takes about a day. |
 | `.ci/run` | The CI run |
 
-On this machine (15 cores, 47 GB and a 64 GB swap file for the top's LVS) a rebuild takes about 55 minutes for the line bank, 4 hours for the tracker with its eight routing iterations, and 3.3 hours for the top with two, and the top's sign-off about an hour. Build output goes to `build/`, which is never committed.
+On this machine (15 cores, 47 GB and a 64 GB swap file for the top's LVS) a rebuild takes about 55 minutes for the line bank and 4 hours for the tracker, each with eight routing iterations. The top's two iterations took 3.3 hours in all (`runs/top-reshaped.rst`), and the eight that the flow now allows are expected to bring it to about 5 hours, though they have not been run. The top's sign-off takes about 70 minutes and a partition's about 50. The prefetch levels have not been routed, and are taken to need the same times as the base ones, so `make signoff` runs for about 24 hours. Build output goes to `build/`, which is never committed.
 
 ## Layout of the repository
 

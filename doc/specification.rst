@@ -453,18 +453,22 @@ Resets and clocks
 
 ``core_rst_n`` and ``fabric_rst_n`` each pass a two-flop synchronizer of plain scan flops in their domain, and every flop resets synchronously from its output. The top passes its synchronized core reset to the partitions as their ``core_rst_n``. ``fabric_clk`` reaches only the AHB subordinate and its side of the handshake.
 
-Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer, so that an SRAM is clocked with the registers around it. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked, on average, its mean latency after its pin. The view gives only the earliest and latest flop, so the abstract writes the mean of the slow corner beside each view. Balanced on the latest flop, the routed line banks' registers were clocked 51 ps before the top's on average. The branches and the top's registers are then balanced at the slow corner, with each partition aimed early or late by the difference that routing made to its branch on the routed top of 0726d3b (from 35 ps later for ``u_line_bank_0`` to 40 ps earlier for ``u_line_bank_2``). The latest partition sets how many buffers go in series ahead of the top's root buffers, and each earlier partition gets buffers in series at its pin, so that every partition's registers are clocked within 15 ps of the mean at the top's registers in the placement estimate. At the top, a clock gate whose registers spread over more than 150 um (half perimeter) gets a copy, on the same clock, enable and test enable, for each further run of its registers along the strip, so that the tree below each copy stays local; and a leaf whose registers spread over more than 60 um gets a twin of its leaf buffer for each further run.
+Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer, so that an SRAM is clocked with the registers around it. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked, on average, its mean latency after its pin. The view gives only the earliest and latest flop, so the abstract writes the mean of the slow corner beside each view. Balanced on the latest flop, the routed line banks' registers were clocked 51 ps before the top's on average. The branches and the top's registers are then balanced at the slow corner, with each partition aimed early or late by the difference that routing made to its branch on the routed top of 0726d3b (from 35 ps later for ``u_line_bank_0`` to 40 ps earlier for ``u_line_bank_2``). The latest partition sets how many buffers (about 19 ps each) go in series ahead of the top's root buffers. These stand at the driver of the clock's root net, since at the late branch's root buffer, far from the driver, they took the free registers' root there and back. Each earlier partition then gets buffers in series at its pin (about 22 ps each) until it is within half a buffer of its aim in the placement estimate. On the placed top of ``runs/top-reshaped.rst`` the branches came 0 to 13 ps from their aims.
+
+At the top, a clock gate whose registers spread over more than 150 um (half perimeter) gets a copy, on the same clock, enable and test enable, for each further run of its registers along the strip, so that the tree below each copy stays local. A leaf whose registers spread over more than 60 um gets a twin of its leaf buffer for each further run, in the registers' own tree and in the trees below the clock gates alike. Each clock gate's tree is built on its own, and the tree builder's balancing left the gated registers early against the free ones. A gate whose registers come more than 15 ps before the free registers' mean therefore gets tree buffers in series ahead of its clock pin, about 20 ps each.
+
+On the routed top of ``runs/top-reshaped.rst`` the top's own registers are clocked from 390.8 to 959.6 ps at the slow corner (mean 690.1 ps), and the tree, not the branches, sets its hold and port skew misses. The cuts of the gates' leaves, the buffers ahead of the gates and the root delay buffers at the driver were added in commit 2929e71. A tree built with them on the placement of commit 18eeb9e clocks the top's registers from 599 to 709 ps, where they spread from 613 to 758 ps without them. No layout has been routed with them yet.
 
 The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` through a four-phase request and acknowledge handshake. Address, write data and direction are held in registers that no reset clears and that change only while request and acknowledge are both low. The read data returns in a register of the core domain that changes only while the acknowledge is low. The fabric side's acknowledge synchronizer resets to busy, so after a fabric reset the first transfer waits until the core side has dropped its acknowledge. The core side's reset state is synchronized into the fabric domain to answer ERROR during a core reset.
 
 Floorplan
 ---------
 
-The outlines follow from utilization at freeze and from the row. A line bank holds 3,572 um2 of cells after scan replacement, 6,320 um2 of SRAMs and about 75 um2 of taps, which at 53% need 18,800 um2. The top is as wide as the row of partitions with its channels and as tall as a bank with the strip above it, so the bank's shape sets the top's. A bank core of 97.42 x 193.05 um left the top at 1.79:1, where about 2:1 is asked, so the bank is now 102.82 x 181.71 um (1,904 sites by 673 rows, 18,683 um2, a die of 104.98 x 183.87 um). Its four stacked data SRAMs (42 um each) then leave a band of rows 12.3 um deep along the north edge, under the pins, for the port logic and the tag SRAMs' neighbours. The tracker keeps 122.80 x 122.85 um in both revisions.
+The outlines follow from utilization at freeze and from the row. A line bank holds 3,572 um2 of cells after scan replacement, 6,320 um2 of SRAMs and about 75 um2 of taps, which at 53% need 18,800 um2. The top is as wide as the row of partitions with its channels and as tall as a bank with the strip above it, so the bank's shape sets the top's. A bank core of 97.42 x 193.05 um left the top at 1.79:1, where about 2:1 is asked, so the bank's core is now 102.816 x 181.710 um (1,904 sites by 673 rows, 18,683 um2, a die of 104.976 x 183.870 um). Its four stacked data SRAMs (42 um each) then leave a band of rows 12.3 um deep along the north edge, under the pins, for the port logic and the tag SRAMs' neighbours. The tracker keeps its core of 122.796 x 122.850 um (a die of 124.956 x 125.010 um) in both revisions.
 
-The top is 620.78 x 318.87 um (1.95:1), with a core of 618.62 x 316.71 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 193.59 um. A west column of 21.6 um, channels of 10.8 um between the partitions, and south and east margins of 8.64 um surround the row. Channels of 8.64 um would give 1.92:1, and the wider ones leave room above the 1.9 floor should the strip grow by a few microns. The channels, column and margins have no placement rows, so every cell of the top stands in the strip. Over the partitions the top has no horizontal layer, and a buffer placed in a channel was joined to its neighbours straight across a line bank. The lowest 5.4 um of the strip, along the partitions' pin edge, has no rows either. Without that band the placed top stacked its cells against the pins, and global routing overflowed above the lookup pins of ``u_line_bank_2``. The placement's repair buffers each net that leaves a partition pin at the pin edge, so the top repairs to a slew limit of 150 ps: without it the global route on the partitions' later views kept 3,072 units of overflow in the band.
+The top is 620.784 x 318.870 um (1.947:1), with a core of 618.624 x 316.710 um inside a 1.08 um margin. The partitions stand in one row, west to east ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2`` and ``u_line_bank_3``, all in orientation R0, with their north edges in line at 193.59 um. A west column of 21.6 um, channels of 10.8 um between the partitions, and south and east margins of 8.64 um surround the row. Channels of 8.64 um would give 1.92:1, and the wider ones leave room above the 1.9 floor should the strip grow by a few microns. The partitions' origins are rounded up to 0.432 um, where the M3, M5 and site grids meet, so as placed the west column is 21.82 um, the channel east of the tracker 11.12 um and the east margin 8.42 um. The channels, column and margins have no placement rows, so every cell of the top stands in the strip. Over the partitions the top has no horizontal layer, and a buffer placed in a channel was joined to its neighbours straight across a line bank. The lowest 10.8 um of the strip, along the partitions' pin edge, has no rows either, which leaves 113.4 um of rows. Without such a band the placed top stacked its cells against the pins, and global routing overflowed above the lookup pins of ``u_line_bank_2``. A band of 5.4 um ended that overflow (``runs/top-base-pin-band.rst``), but on the routed top of ``runs/top-reshaped.rst`` the first 4.6 um of rows above it held 7% of the placed cell area and 35% of the router's markers after two iterations. The band is 10.8 um from commit 2929e71 on, and every layout in the run records has the 5.4 um band. The placement's repair buffers each net that leaves a partition pin at the pin edge, so the top repairs to a slew limit of 150 ps: without it the global route on the partitions' later views kept 3,072 units of overflow in the band.
 
-Above the row, a strip 124.2 um tall holds the top's own logic. Its height is set by routing, not by cells. Over the partitions only M7 is open to the top, and it runs vertically, so every horizontal wire of the top runs in the strip. About 3,700 nets cross the strip beside the tracker at placement, and the strip gives about 5,700 horizontal tracks on M2, M4 and M6 after straps. The top's lane and memory pins are on the north edge and its AHB, clock, reset and scan pins on the west edge beside the strip, in the order that the integration notes give.
+Above the row, a strip 124.2 um tall holds the top's own logic. Its height is set by routing, not by cells. Over the partitions only M7 is open to the top, and it runs vertically, so every horizontal wire of the top runs in the strip. About 3,700 nets cross the strip beside the tracker at placement, and the strip gives about 5,700 horizontal tracks on M2, M4 and M6 after straps. The top's lane and memory pins are on the north edge and its AHB, clock, reset and scan pins on the west edge beside the strip, in the order that the integration document gives.
 
 .. list-table::
    :header-rows: 1
@@ -474,20 +478,20 @@ Above the row, a strip 124.2 um tall holds the top's own logic. Its height is se
      - Core (um)
      - Contents
    * - ``vdb_line_bank``
-     - 104.98 x 183.87
-     - 102.82 x 181.71
+     - 104.976 x 183.870
+     - 102.816 x 181.710
      - Eight column SRAMs in two stacks of four down the west and east edges, the west stack mirrored so that every SRAM pin faces the central channel. The two tag SRAMs at the north end of the channel, pins facing each other across the lookup logic. The state flops in the channel.
    * - ``vdb_miss_tracker``
-     - 124.96 x 125.01
-     - 122.80 x 122.85
+     - 124.956 x 125.010
+     - 122.796 x 122.850
      - Standard cells only. The prefetch revision sets the size.
    * - ``vdb_top``
-     - 620.78 x 318.87
-     - 618.62 x 316.71
+     - 620.784 x 318.870
+     - 618.624 x 316.710
      - The partitions in one row and the strip above them, which holds every top cell.
 
 Every partition pin is on its north edge, on M3 and M5. A line bank's pins run in column order along the whole edge, each column group interleaving its fill and victim bits with an eighth of the element and read data, and the lookup and command pins in the middle over the tag SRAMs.
 
-Routing layers are M2 to M6 in the partitions and M2 to M7 at the top. The partitions have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with their supply pins on M6, and macro grids that reach the SRAMs' M4 rails with M5 straps at twice the density. The top adds M7 straps at 10.8 um and M8 and M9 straps at 21.6 um, joins the partitions' M6 pins through M7, and has its supply pins on M9.
+Routing layers are M2 to M6 in the partitions and M2 to M7 at the top. The partitions have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, with their supply pins on M6, and macro grids that reach the SRAMs' M4 rails with M5 straps at twice the density. The top adds M7 straps at a pitch of 10.8 um and M8 and M9 straps 1.6 um wide, one of each net every 10.8 um, joins the partitions' M6 pins through M7, and has its supply pins on M9 (57 straps of each net). With M8 and M9 straps every 21.6 um, the line banks' current ran up to 10.8 um along M8 and M7 to their pins, and the static drop at a bank was 19.4 mV against the 10.5 mV of 1.5%, so the pitch was halved in commit 32f8d7c.
 
-The static IR drop of a rail is bounded at 3% from the top's M9 pins to any cell, counting 3 mW for each SRAM accessed every cycle. The top's analysis runs through the partitions' grids to their cells, so its figure is that whole drop. In its voltage lists each partition is one node on M1 at its centre, and at 0726d3b the worst nodes of both rails were partitions: 14.4 mV (2.06%) on VDD in ``u_line_bank_1`` and 13.9 mV (1.99%) on VSS in ``u_line_bank_0``, against 3.4 mV (VDD) and 3.0 mV (VSS) at the worst nodes of the top's own cells. Each partition is held to 1.5% alone, with ideal supplies at its M6 pins (line bank 0.72%, tracker 0.32% at 0726d3b), which leaves the top's grid and the partitions' pins at least 1.5%.
+The static IR drop of a rail is bounded at 3% from the top's M9 pins to any cell, counting 3 mW for each SRAM accessed every cycle. The top's analysis runs through the partitions' grids to their cells, so its figure is that whole drop. In its voltage lists each partition is one node on M1 at its centre, and at 0726d3b the worst nodes of both rails were partitions: 14.4 mV (2.06%) on VDD in ``u_line_bank_1`` and 13.9 mV (1.99%) on VSS in ``u_line_bank_0``, against 3.4 mV (VDD) and 3.0 mV (VSS) at the worst nodes of the top's own cells. On the reshaped top they are partitions again, 15.5 mV (2.21%) on VDD in ``u_line_bank_0`` and 14.6 mV (2.08%) on VSS in ``u_line_bank_3`` (``runs/top-reshaped.rst``). Each partition is held to 1.5% alone, with ideal supplies at its M6 pins, which leaves the top's grid and the partitions' pins at least 1.5%. The line bank of ``runs/outline-reshape.rst`` has 0.55%, and the tracker of ``runs/tracker-routability.rst`` 0.26%.

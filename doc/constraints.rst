@@ -117,7 +117,7 @@ A wire with ``BUFx12f_ASAP7_75t_L`` repeaters every 100 um, timed in OpenSTA wit
 
 The distances assume the following floorplan. The die is about 550 x 270 um, with an 80 um strip of top logic along the north edge and the partitions in one row below it, in the order ``u_line_bank_0``, ``u_line_bank_1``, ``u_miss_tracker``, ``u_line_bank_2``, ``u_line_bank_3``. A bank is about 100 x 176 um and the tracker about 82 x 82 um, each with its pins on its north edge, and a 20 um column at the west end holds the AHB subordinate, the synchronizers and the scan connections. G, the response registers and the store data register are taken to sit in the strip above the tracker, and a bank's lookup and command pins near its tag SRAMs in the middle of its north edge.
 
-The layout differs from these assumptions in its sizes. A bank is 99.6 x 195.2 um and the tracker 125.0 x 125.0 um, and the strip is 124.2 um tall, since 80 um did not route (see the design review, finding 12). The die is 590.5 x 330.2 um. The horizontal routes in the table are unchanged by the taller strip. A register at the strip's north edge is 43 um further from the partition pins than in an 81 um strip, which costs about 28 ps at the repeated-wire rate.
+The layout differs from these assumptions in its sizes. A bank is 104.98 x 183.87 um and the tracker 124.96 x 125.01 um, the channels are 10.8 um, and the strip is 124.2 um tall, since 80 um did not route (see the design review, finding 12). The die is 620.78 x 318.87 um (``runs/top-reshaped.rst``). A register at the strip's north edge is 43 um further from the partition pins than in an 81 um strip, which costs about 28 ps at the repeated-wire rate. The row of partitions runs from 22.9 to 611.3 um, 588.4 um against the 530 and 540 um of the table, which adds 30 to 40 ps to the routes across the row at the same rate. The partition delays below still rest on the table's distances and have not been set again for these.
 
 .. list-table::
    :header-rows: 1

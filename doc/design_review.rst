@@ -61,22 +61,22 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - With registers on both sides of every boundary, a hit reaches the lane at edge 9, over the bound of 8.
      - serious
      - T results are registered at the tracker's inputs and the tracker's results drive the column SRAMs through the bank's steering, so a hit reaches the lane at edge 7. The three unregistered paths have budgets of 730 to 740 ps.
-     - hit-latency check on every hit of known lines (``test=workload``, ``test=hits_merges``), placed timing of the three paths (runs/)
+     - hit-latency check on every hit of known lines (``test=workload``, ``test=hits_merges``), and sign-off's slack check of the three paths at every level, which they do not meet yet: lookup at the top -238.7 ps (``u_line_bank_3/lookup_line[39]``, runs/top-reshaped.rst), lookup result at the line bank's outputs -26.0 ps (runs/outline-reshape.rst), steering at the tracker's outputs -81.9 ps (runs/tracker-routability.rst) and at the line bank's SRAM write data -72.7 ps (runs/outline-reshape.rst)
    * - 11
      - The top's own logic came to about 19,000 cells against 11,000.
      - serious
      - Column steering moved into the line bank, which takes the element and fill buses once.
-     - cell counts at the first synthesis (runs/)
+     - cell counts at the first synthesis (runs/first-synthesis.rst), where the top's own logic still came to 27,097 cells against an estimate of 12,000, and sign-off's size check against the corrected 32,000 planned cells, which passes on the reshaped top (runs/top-reshaped.rst)
    * - 12
      - A 60 um north strip has about 2,050 free tracks for about 2,000 crossing wires.
      - serious
-     - An 80 um strip and an outline of about 550 x 270 um, fixed before freeze. The placed top then had about 3,700 nets crossing beside the tracker, against about 3,900 horizontal tracks in an 81 um strip, and global routing overflowed. The strip is now 124.2 um and the die 590.5 x 330.2 um, in both revisions. The west pins lie beside the strip and no rows lie below it, which left 830 units of overflow over one line bank's lookup pins (runs/top-base-first-gds.rst). With no rows in a 5.4 um band along the partitions' pin edge either, global routing ends with no overflow (runs/top-base-pin-band.rst).
-     - top placement and its global route congestion (runs/top-base-strip.rst, runs/top-base-pin-band.rst)
+     - An 80 um strip and an outline of about 550 x 270 um, fixed before freeze. The placed top then had about 3,700 nets crossing beside the tracker, against about 3,900 horizontal tracks in an 81 um strip, and global routing overflowed. The strip is now 124.2 um in both revisions, in a die of 590.5 x 330.2 um then and of 620.78 x 318.87 um since the outline was reshaped (finding 26). The west pins lie beside the strip and no rows lie below it, which left 830 units of overflow over one line bank's lookup pins (runs/top-base-first-gds.rst). With no rows in a 5.4 um band along the partitions' pin edge either, global routing ends with no overflow (runs/top-base-pin-band.rst). On the reshaped top the rows just above that band held 35% of the router's markers after two iterations, so the band is 10.8 um from commit 2929e71 on.
+     - top placement and its global route congestion (runs/top-base-strip.rst, runs/top-base-pin-band.rst), and the reshaped top's global route, which ends with no overflow (runs/top-reshaped.rst). No top has yet been built with the 10.8 um band.
    * - 13
      - Each SRAM column carries four element columns, 552 pins over 16.72 um.
      - serious
      - The bank's pins are spread in column order along its whole north edge on M3 and M5.
-     - line bank pin placement and global route (runs/)
+     - the reshaped line bank's global route, which ends with no overflow, and its detailed route to 7 markers (runs/outline-reshape.rst)
    * - 14
      - A fill sent before a core reset arrives after its entry was allocated again.
      - minor
@@ -86,12 +86,12 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - At 48 entries with prefetch the tracker needs more chains, so pins would differ between revisions.
      - minor
      - Each level's chain count is fixed for the larger revision (bank 12, tracker 24, top 28 own).
-     - floorplan and scan target script
+     - the target script of each level (``make targets-LEVEL``), which fails a flow that builds another chain count, and ``make compare-revisions`` for the pins
    * - 16
      - Inferred clock gates conflict with gates behind wrappers.
      - minor
      - Clock gates are instantiated through ``vdb_clock_gate`` with the test enable on ``scan_en``.
-     - design files
+     - scan shift simulation (``make scan-sim-LEVEL``), which shifts through the registers behind every clock gate with ``scan_en`` high. No run or test checks that synthesis infers no clock gate of its own.
    * - 17
      - A store and a load to one element in one hit group need two accesses to one column.
      - minor
@@ -106,7 +106,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The row's width left 4.5 um channels and no margin, and the memory pins were miscounted.
      - minor
      - The die width is derived from the row's sum, and the memory pins are 1,118.
-     - top floorplan (runs/)
+     - the floorplan stage, which fails on a port without a pin, and the top's target script, which checks the ratio and the bit order of every bus (runs/top-reshaped.rst)
    * - 20
      - Reset synchronizers built of asynchronous-reset flops have no scan version.
      - minor

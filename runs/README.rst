@@ -367,6 +367,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 24
      - 57.0%
      - 122.80 x 122.85
+   * - ``vdb_top``
+     - base, reshaped outline, routed on the tracker's tree views and finished on its final views (flow of 9775089)
+     - final, two routing iterations, GDS, whole sign-off run
+     - -238.7
+     - -83,097
+     - -123.3
+     - 0
+     - 35,996
+     - 52.3% placed
+     - 618.62 x 316.71
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -407,6 +417,7 @@ Records:
 - ``top-scan-constraints.rst``: the scan ports constrained by mode, and the top of 0726d3b signed off again on them
 - ``outline-reshape.rst``: the line bank reshaped for a 2:1 top, its rebuild and sign-off run
 - ``tracker-routability.rst``: the tracker placed for routability and routed to 24 markers, with its sign-off run
+- ``top-reshaped.rst``: the top at the reshaped outline, routed in two iterations, with its own checks and whole sign-off run
 - ``top-base-signoff.rst``: every level rebuilt again with the same figures, a stopped trial of more routing iterations on the tracker, and the top's whole sign-off run, target script, scan shift simulation and flat timing
 
 Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

@@ -318,7 +318,7 @@ Every port budget counts from the mean clock arrival at the block's own register
      - at most 1,000 to the first synchronizer stage
      -
 
-The lane, memory and AHB budgets, the driving cell and the load are the top's locked limits (``signoff/vdb_top.limits.toml``) for functional mode, and the sign-off configuration keeps them in shift mode. The scan budgets are the constraints' own. The same values hold in both modes, and at the 10 ns shift period they bind nothing. In the base top's sign-off, output setup is met at every corner (``runs/top-reshaped.rst``).
+The lane, memory and AHB budgets, the driving cell and the load are the top's locked limits (``signoff/vdb_top.limits.toml``) for functional mode, and the sign-off configuration keeps them in shift mode. The scan budgets are set by the constraints and the sign-off configuration. The same values hold in both modes, and at the 10 ns shift period they bind nothing. In the base top's sign-off, output setup is met at every corner (``runs/top-reshaped.rst``).
 
 Hand-off views
 --------------

@@ -357,11 +357,12 @@ if {$leaf_span > 0} {
 puts "$split_index leaf buffer twins for long leaves"
 
 # Each clock gate's subtree is built on its own, and the tree builder's
-# latency balancing left the gated registers of the top up to 120 ps before
-# the free ones, which failed hold and port skew there. With
-# CTS_GATE_BALANCE_PS set, a gate whose registers come earlier than the free
-# registers' mean by more than that gets tree buffers in series ahead of its
-# clock pin, each worth CTS_GATE_STEP_PS.
+# latency balancing left the gated registers of the top from 120 ps before to
+# 70 ps after the free ones, which failed hold and port skew there. With
+# CTS_GATE_BALANCE_PS set, every group of registers, those behind one gate and
+# the free ones, that comes earlier than the latest group by more than that
+# gets tree buffers in series, each worth CTS_GATE_STEP_PS: ahead of the
+# gate's clock pin, or ahead of the free registers' own root.
 proc gate_sinks {net} {
     set sinks {}
     set pending [list $net]
@@ -377,11 +378,29 @@ proc gate_sinks {net} {
                     }
                 }
             } else {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend sinks $iterm
             }
         }
     }
     return $sinks
+}
+
+# the input net of the buffer that drives a net, or empty
+proc buffer_input_net {net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc iterm_name {iterm} {
+    return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 set gate_balance [env_or CTS_GATE_BALANCE_PS 0]
@@ -394,8 +413,11 @@ if {$gate_balance > 0} {
             dict set arrivals [sta::get_full_name $pin] [list $clock_name [expr {[dict get $corners slow] * 1e12}]]
         }
     }
-    set gates {}
+
+    # groups behind each gate, and the nets above the gates
+    set groups {}
     set gated [dict create]
+    set above_gates [dict create]
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
             continue
@@ -405,56 +427,108 @@ if {$gate_balance > 0} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set output $iterm
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"} {
                 set clock_iterm $iterm
             }
         }
         if {$output eq "" || $clock_iterm eq ""} {
             continue
         }
+        for {set net [$clock_iterm getNet]} {$net ne ""} {set net [buffer_input_net $net]} {
+            dict set above_gates [$net getName] 1
+        }
         set times {}
         foreach sink [gate_sinks [$output getNet]] {
-            set sink [string map {\\ ""} $sink]
-            if {[dict exists $arrivals $sink]} {
-                lassign [dict get $arrivals $sink] clock_name time
+            set name [iterm_name $sink]
+            if {[dict exists $arrivals $name]} {
+                lassign [dict get $arrivals $name] clock_name time
                 lappend times $time
-                dict set gated $sink 1
+                dict set gated $name 1
             }
         }
         if {[llength $times]} {
-            lappend gates [list $inst $clock_iterm $clock_name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+            lappend groups [list [$inst getName] $clock_name [list $clock_iterm] \
+                [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
         }
     }
-    set free [dict create]
-    dict for {sink entry} $arrivals {
-        if {![dict exists $gated $sink]} {
-            lassign $entry clock_name time
-            dict lappend free $clock_name $time
+
+    # The free registers of a clock hang below the highest nets that lead to
+    # no gate: their roots.
+    set roots [dict create]
+    set free_loads [dict create]
+    set free_times [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set name [iterm_name $iterm]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [dict exists $gated $name] \
+                || ![dict exists $arrivals $name]} {
+                continue
+            }
+            lassign [dict get $arrivals $name] clock_name time
+            dict lappend free_times $clock_name $time
+            # a register on a net that also leads to a gate is moved alone
+            set root [$iterm getNet]
+            if {[dict exists $above_gates [$root getName]]} {
+                dict lappend free_loads $clock_name $iterm
+                continue
+            }
+            for {set net [buffer_input_net $root]} {$net ne "" && ![dict exists $above_gates [$net getName]]} \
+                {set net [buffer_input_net $net]} {
+                set root $net
+            }
+            dict set roots $clock_name [$root getName] 1
+        }
+    }
+    dict for {clock_name times} $free_times {
+        set loads [expr {[dict exists $free_loads $clock_name] ? [dict get $free_loads $clock_name] : {}}]
+        if {[dict exists $roots $clock_name]} {
+            foreach name [dict keys [dict get $roots $clock_name]] {
+                lappend loads {*}[input_iterms [$block findNet $name]]
+            }
+        }
+        lappend groups [list "free registers of $clock_name" $clock_name $loads \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+
+    set latest [dict create]
+    foreach group $groups {
+        lassign $group label clock_name loads mean
+        if {![dict exists $latest $clock_name] || [dict get $latest $clock_name] < $mean} {
+            dict set latest $clock_name $mean
         }
     }
     set step [env_or CTS_GATE_STEP_PS 20]
     set delay_index 0
-    foreach gate $gates {
-        lassign $gate inst clock_iterm clock_name mean
-        if {![dict exists $free $clock_name]} {
-            continue
-        }
-        set times [dict get $free $clock_name]
-        set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach group $groups {
+        lassign $group label clock_name loads mean
+        set target [dict get $latest $clock_name]
         set count [expr {int(round(($target - $mean) / $step))}]
         if {$target - $mean <= $gate_balance || $count < 1} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set net [$clock_iterm getNet]
-        for {set k 0} {$k < $count} {incr k} {
-            set net [buffer_loads $net [list $clock_iterm] clkbuf_gate_delay_$delay_index $x $y]
-            incr delay_index
+        # each net of loads gets its own chain, at its driver
+        set by_net [dict create]
+        foreach load $loads {
+            dict lappend by_net [[$load getNet] getName] $load
         }
-        puts [format "%s: registers at %.1f ps against the free registers' %.1f, %d buffers ahead of its clock" \
-            [$inst getName] $mean $target $count]
+        dict for {net_name net_loads} $by_net {
+            set net [$block findNet $net_name]
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                lassign [[[lindex $net_loads 0] getInst] getLocation] x y
+            } else {
+                lassign [[$driver getInst] getLocation] x y
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                set net [buffer_loads $net $net_loads clkbuf_gate_delay_$delay_index $x $y]
+                set net_loads [input_iterms $net]
+                incr delay_index
+            }
+        }
+        puts [format "%s: registers at %.1f ps against the latest group's %.1f, %d buffers ahead" \
+            $label $mean $target $count]
     }
-    puts "$delay_index buffers ahead of clock gates"
+    puts "$delay_index buffers ahead of register groups"
     if {$delay_index} {
         detailed_placement
     }

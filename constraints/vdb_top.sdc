@@ -77,6 +77,11 @@ if {![info exists ::env(SDC_NO_DRIVING_CELL)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 }
 set_load 10 [all_outputs]
+# The partitions' timing views give their pins no slew limit, and a buffer
+# above the tracker drove lookup_line[7] to u_line_bank_2 and u_line_bank_3
+# over 350 um, reaching the far pin at 904 ps. Liberty's limit is set on the
+# design, so that every pin carries it.
+set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -39,10 +39,12 @@ vdb_line_bank_CTS_SETTINGS := CTS_REPAIR_OPTIONS=-skip_buffer_removal
 # earlier, and the long ones 31 ps (tracker), 34 ps (u_line_bank_3) and 65 ps
 # (u_line_bank_2) later. CTS_BLOCK_LEAD_PS aims each block's flops by that
 # difference from the registers' mean (flow/cts.tcl). Gates whose registers
-# come more than 15 ps before the free registers get buffers ahead of them.
+# come more than 15 ps before the latest group get buffers ahead of them.
+# Hold misses whose driver also feeds setup-critical paths get a buffer of
+# their own before hold repair runs again.
 vdb_top_CTS_SETTINGS := CTS_LEAF_SPAN_UM=60 CTS_GATE_SPAN_UM=150 \
     CTS_BLOCK_LEAD_PS="u_line_bank_0 35 u_line_bank_1 28 u_miss_tracker -6 u_line_bank_2 -40 u_line_bank_3 -9" \
-    CTS_GATE_BALANCE_PS=15
+    CTS_GATE_BALANCE_PS=15 HOLD_SPLIT_ROUNDS=3
 vdb_line_bank_ROUTE_SETTINGS := ROUTE_REPAIR_OPTIONS=-skip_buffer_removal
 # Its markers after one iteration lay on M2 (57%) and M3 (26%), where the
 # cells' pins are reached, so global routing holds back more of those two.

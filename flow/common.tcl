@@ -237,3 +237,63 @@ proc extract_routed {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# Hold repair leaves an endpoint whose driver also feeds paths short of
+# setup, since it judges a driver by its worst setup slack: on the top, the
+# buffer of a lane address input feeds the places' address registers and the
+# merge comparators. Such endpoints get a buffer of their own on that net,
+# named after the stage, and hold repair runs again with the stage's
+# parasitics (placement or global_routing).
+proc repair_hold_split {hold_margin rounds stage parasitics} {
+    set split_index 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set violators [dict create]
+        foreach corner {slow fast} {
+            foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+                -group_path_count 2000 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                set net [get_nets -of_objects $pin]
+                if {$net ne ""} {
+                    dict set violators [get_full_name $net] [get_full_name $pin] 1
+                }
+            }
+        }
+        set splits 0
+        dict for {net_name pins} $violators {
+            set pins [dict keys $pins]
+            set loads [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+            if {[llength $loads] <= [llength $pins]} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach pin $pins {
+                set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            if {![llength $xs]} {
+                continue
+            }
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $pins] \
+                -location [list $x $y] -buffer_name hold_split_${stage}_$split_index -net_name hold_split_${stage}_${split_index}_net
+            incr split_index
+            incr splits
+        }
+        puts "hold split round $round: [dict size $violators] nets with hold misses, $splits given a buffer of their own"
+        if {!$splits} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -$parasitics
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+        report_hold "after hold split round $round"
+    }
+}

@@ -101,6 +101,7 @@ if {![env_or ROUTE_DETAIL_ONLY 0]} {
         # repair after the tree.
         if {[env_or ROUTE_HOLD_REPAIR 1]} {
             repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}[env_or ROUTE_HOLD_OPTIONS ""]
+            repair_hold_split $hold_margin [env_or HOLD_SPLIT_ROUNDS 0] route global_routing
         }
         detailed_placement
         global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt

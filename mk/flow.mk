@@ -62,8 +62,12 @@ vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=5 ROUTE_R
 # not ended its first pass in 52 minutes on an earlier top, and a second global
 # route of the same length, so the top now goes on to detailed routing with
 # the overflow and without repair at global route.
+# With the tree balanced by groups (flow/cts.tcl), the top's hold misses
+# at global route fell to the writeback places, whose routed clock came later
+# than the tree's estimate, and hold repair there runs again, with the split
+# of drivers that also feed setup-critical paths.
 vdb_top_ROUTE_SETTINGS := ROUTE_ALLOW_CONGESTION=1 ROUTE_CONGESTION_ITERATIONS=10 ROUTE_REPAIR_OVERFLOW=0 \
-    ROUTE_REPAIR_OPTIONS=-skip_buffer_removal ROUTE_HOLD_REPAIR=0
+    ROUTE_REPAIR_OPTIONS=-skip_buffer_removal ROUTE_HOLD_REPAIR=1 HOLD_SPLIT_ROUNDS=3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

@@ -377,6 +377,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 35,996
      - 52.3% placed
      - 618.62 x 316.71
+   * - ``vdb_top``
+     - base, tree balanced by register groups, hold split, 10.8 um pin band, on the partitions' views of the last build (flow of 7b075f4)
+     - global route, repaired without hold repair
+     - -94.6
+     - -876
+     - -67.9
+     - 0
+     - n/a
+     - n/a
+     - 618.62 x 316.71
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -418,6 +428,7 @@ Records:
 - ``outline-reshape.rst``: the line bank reshaped for a 2:1 top, its rebuild and sign-off run
 - ``tracker-routability.rst``: the tracker placed for routability and routed to 24 markers, with its sign-off run
 - ``top-reshaped.rst``: the top at the reshaped outline, routed in two iterations, with its own checks and whole sign-off run
+- ``top-tree-hold.rst``: the top's tree balanced by register groups, hold repair that splits drivers, and the top again to global route
 - ``top-base-signoff.rst``: every level rebuilt again with the same figures, a stopped trial of more routing iterations on the tracker, and the top's whole sign-off run, target script, scan shift simulation and flat timing
 
 Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

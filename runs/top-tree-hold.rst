@@ -88,6 +88,17 @@ On the placement of run 1, a trial of the group balance brought the registers to
 
 At global route of run 2, the hold misses lie at the writeback places' data and mask registers, whose captures came about 200 ps later than the tree stage's estimate. Setup at global route is led by ``u_line_bank_3/lookup_line[7]`` and the enables of the writeback places' gates.
 
+The route stage of run 2 was run again in a folder of its own on the same tree database, on 3 threads, with hold repair after global route (``ROUTE_HOLD_REPAIR=1``, ``HOLD_SPLIT_ROUNDS=3``), and stopped once that repair had ended. Hold repair found 2,690 endpoints (against 3,246 on the earlier trial that had printed nothing after 20 minutes), inserted 1,814 hold buffers in about 25 minutes, and needed no split:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2690 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1814 hold buffers.
+   hold split round 1: 0 nets with hold misses, 0 given a buffer of their own
+   global route repaired: setup slow wns -94.6 ps tns -1409.4 ps, hold slow wns 6.0 ps tns 0.0 ps, hold fast wns 4.4 ps tns 0.0 ps
+
+The top's route stage therefore repairs hold again (``mk/flow.mk``). The setup TNS grew from -0.9 to -1.4 ns with the hold buffers.
+
 What was not run
 ----------------
 

@@ -83,6 +83,10 @@ Flow figures at the slow corner unless named. Run 1 is the flow of 2929e71 (cut 
      - 4,686,008 (25.2%)
      - 
      - 4,286,855 (23.0%)
+   * - First detailed iteration: markers, time
+     - 71,492, 55 min on 8 threads
+     - stopped
+     - 52,650, 46 min on 5 threads
 
 On the placement of run 1, a trial of the group balance brought the registers to 630 to 695 ps after the tree stage, and one round of the split took hold from -67.7 and -51.3 ps to +6.0 and +5.8 ps.
 
@@ -102,4 +106,4 @@ The top's route stage therefore repairs hold again (``mk/flow.mk``). The setup T
 What was not run
 ----------------
 
-The detailed route, final stage and sign-off of the new top were not run to their end in this work, nor its target script and scan shift simulation. Run 1 was stopped a fifth of the way through its first detailed iteration, with 17,543 markers there against 21,520 for the top of 18eeb9e at the same point (5 threads against 8). The routed clock of the writeback places was not compared with the tree's estimate.
+Run 2 routed on without hold repair at global route, as its settings then stood. The detailed route, final stage and sign-off of the new top were not run to their end in this work, nor its target script and scan shift simulation. Run 1 was stopped a fifth of the way through its first detailed iteration, with 17,543 markers there against 21,520 for the top of 18eeb9e at the same point (5 threads against 8). The routed clock of the writeback places was not compared with the tree's estimate.

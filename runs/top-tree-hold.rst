@@ -103,6 +103,8 @@ The route stage of run 2 was run again in a folder of its own on the same tree d
 
 The top's route stage therefore repairs hold again (``mk/flow.mk``). The setup TNS grew from -0.9 to -1.4 ns with the hold buffers.
 
+Where the writeback places' clock goes late was read on run 2's tree database in a session of its own, once with placement parasitics and once after a global route without repair, on the clock path to ``writeback_buffer.place_mask[24]/CLK`` at the slow corner. The path down to the gate copy (``clkgate_copy_27``) changed by under 12 ps, but the two tree levels below the gate went from 40.6 and 37.5 ps to 73.5 and 72.0 ps, with 28.1 and 11.4 fF of routed wire against a fanout of 8 and 9, so the register's clock came at 802.2 ps against 722.5 ps. The routes of those subtrees' nets are longer than the tree builder's estimate; how much of it is detour around the strip's congestion was not measured.
+
 What was not run
 ----------------
 

@@ -453,7 +453,7 @@ Resets and clocks
 
 ``core_rst_n`` and ``fabric_rst_n`` each pass a two-flop synchronizer of plain scan flops in their domain, and every flop resets synchronously from its output. The top passes its synchronized core reset to the partitions as their ``core_rst_n``. ``fabric_clk`` reaches only the AHB subordinate and its side of the handshake.
 
-Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer, so that an SRAM is clocked with the registers around it. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked, on average, its mean latency after its pin. The view gives only the earliest and latest flop, so the abstract writes the mean of the slow corner beside each view. Balanced on the latest flop, the routed line banks' registers were clocked 51 ps before the top's on average. The branches and the top's registers are then balanced at the slow corner, with each partition aimed early or late by the difference that routing made to its branch on the routed top of 0726d3b (from 35 ps later for ``u_line_bank_0`` to 40 ps earlier for ``u_line_bank_2``). The latest partition sets how many buffers go in series ahead of the top's root buffers, and each earlier partition gets buffers in series at its pin, so that every partition's registers are clocked within 15 ps of the mean at the top's registers in the placement estimate. At the top, a clock gate whose registers spread over more than 150 um (half perimeter) gets a copy, on the same clock, enable and test enable, for each further run of its registers along the strip, so that the tree below each copy stays local; and a leaf whose registers spread over more than 60 um gets a twin of its leaf buffer for each further run.
+Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer. The tag SRAMs' twins are then fed from higher up the tree, so that the tags are clocked at least 25 ps before the registers' mean at the slow corner, and the data SRAMs get tree buffers at their clock pins until each is clocked about 30 ps after that mean. The lookup inputs reach the tags 680 ps after the mean and must still meet the tags' 50 ps of hold, which no delay did with the tags clocked 40 ps after the mean. The writes into the data SRAMs had no setup to spare, while their reads kept 280 ps or more. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked, on average, its mean latency after its pin. The view gives only the earliest and latest flop, so the abstract writes the mean of the slow corner beside each view. Balanced on the latest flop, the routed line banks' registers were clocked 51 ps before the top's on average. The branches and the top's registers are then balanced at the slow corner, with each partition aimed early or late by the difference that routing made to its branch on the routed top of 0726d3b (from 35 ps later for ``u_line_bank_0`` to 40 ps earlier for ``u_line_bank_2``). The latest partition sets how many buffers go in series ahead of the top's root buffers, and each earlier partition gets buffers in series at its pin, so that every partition's registers are clocked within 15 ps of the mean at the top's registers in the placement estimate. At the top, a clock gate whose registers spread over more than 150 um (half perimeter) gets a copy, on the same clock, enable and test enable, for each further run of its registers along the strip, so that the tree below each copy stays local; and a leaf whose registers spread over more than 60 um gets a twin of its leaf buffer for each further run.
 
 The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` through a four-phase request and acknowledge handshake. Address, write data and direction are held in registers that no reset clears and that change only while request and acknowledge are both low. The read data returns in a register of the core domain that changes only while the acknowledge is low. The fabric side's acknowledge synchronizer resets to busy, so after a fabric reset the first transfer waits until the core side has dropped its acknowledge. The core side's reset state is synchronized into the fabric domain to answer ERROR during a core reset.
 

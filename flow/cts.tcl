@@ -625,7 +625,7 @@ set hold_margin [env_or HOLD_MARGIN_PS 6]
 repair_timing -setup -setup_margin 10 -repair_tns [env_or CTS_REPAIR_TNS 100] \
     -max_passes [env_or CTS_MAX_PASSES 20] {*}[env_or CTS_REPAIR_OPTIONS ""]
 report_slow_setup "after setup repair"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}[env_or CTS_HOLD_OPTIONS ""]
 report_hold "after hold repair"
 
 detailed_placement

@@ -367,6 +367,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 24
      - 57.0%
      - 122.80 x 122.85
+   * - ``vdb_line_bank``
+     - base, tag SRAMs clocked before the registers' mean and data SRAMs about 30 ps after it, hold repair with a setup margin and single-load pads
+     - final, sixteen routing iterations, GDS, whole sign-off run
+     - -50.3
+     - -5,296
+     - -11.7
+     - 0
+     - 5
+     - 58.5%
+     - 102.82 x 181.71
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -408,5 +418,6 @@ Records:
 - ``outline-reshape.rst``: the line bank reshaped for a 2:1 top, its rebuild and sign-off run
 - ``tracker-routability.rst``: the tracker placed for routability and routed to 24 markers, with its sign-off run
 - ``top-base-signoff.rst``: every level rebuilt again with the same figures, a stopped trial of more routing iterations on the tracker, and the top's whole sign-off run, target script, scan shift simulation and flat timing
+- ``line-bank-closure.rst``: the line bank's SRAM clock offsets, hold repair with a setup margin and single-load pads, and its whole sign-off run
 
 Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

@@ -6,18 +6,18 @@ vdb_line_bank,bench_hit_latency_cycles,7
 vdb_line_bank,bench_miss_elements_per_cycle,2.9
 vdb_line_bank,bench_overlapping_load_elements_per_cycle,0.411
 vdb_line_bank,bench_stride32_miss_elements_per_cycle,0.209
-vdb_line_bank,cell_area_um2,4480.4
+vdb_line_bank,cell_area_um2,4537.34
 vdb_line_bank,core_area_um2,18682.7
 vdb_line_bank,die_area_um2,19301.9
 vdb_line_bank,excepted_endpoints,24
 vdb_line_bank,exceptions,4
-vdb_line_bank,hold_slack_ns,-0.051028
+vdb_line_bank,hold_slack_ns,-0.011887
 vdb_line_bank,period_ns,1
-vdb_line_bank,power_mw,71.5477
-vdb_line_bank,setup_slack_ns,-0.072669
+vdb_line_bank,power_mw,71.6823
+vdb_line_bank,setup_slack_ns,-0.050498
 vdb_line_bank,synth_cells,26461
 vdb_line_bank,timed_endpoints,21692
-vdb_line_bank,wire_length_um,452062
+vdb_line_bank,wire_length_um,465598
 vdb_miss_tracker-base,bench_contention_stall_cycles,837
 vdb_miss_tracker-base,bench_cycles,7897
 vdb_miss_tracker-base,bench_hit_groups_per_cycle,1

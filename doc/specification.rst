@@ -453,11 +453,11 @@ Resets and clocks
 
 ``core_rst_n`` and ``fabric_rst_n`` each pass a two-flop synchronizer of plain scan flops in their domain, and every flop resets synchronously from its output. The top passes its synchronized core reset to the partitions as their ``core_rst_n``. ``fabric_clk`` reaches only the AHB subordinate and its side of the handshake.
 
-Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer, so that an SRAM is clocked with the registers around it. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked, on average, its mean latency after its pin. The view gives only the earliest and latest flop, so the abstract writes the mean of the slow corner beside each view. Balanced on the latest flop, the routed line banks' registers were clocked 51 ps before the top's on average. The branches and the top's registers are then balanced at the slow corner, with each partition aimed early or late by the difference that routing made to its branch on the routed top of 0726d3b (from 35 ps later for ``u_line_bank_0`` to 40 ps earlier for ``u_line_bank_2``). The latest partition sets how many buffers (about 19 ps each) go in series ahead of the top's root buffers. These stand at the driver of the clock's root net, since at the late branch's root buffer, far from the driver, they took the free registers' root there and back. Each earlier partition then gets buffers in series at its pin (about 22 ps each) until it is within half a buffer of its aim in the placement estimate. On the placed top of ``runs/top-reshaped.rst`` the branches came 0 to 13 ps from their aims.
+Each level's clock tree is built by the tree builder with its clock gates near the root. A line bank's SRAM clock pins are taken off before the tree is built, and each is then fed by a twin of the nearest leaf buffer. The tag SRAMs' twins are then fed from higher up the tree, so that the tags are clocked at least 25 ps before the registers' mean at the slow corner, and the data SRAMs get tree buffers at their clock pins until each is clocked about 30 ps after that mean. The lookup inputs reach the tags 680 ps after the mean and must still meet the tags' 50 ps of hold, which no delay did with the tags clocked 40 ps after the mean. The writes into the data SRAMs had no setup to spare, while their reads kept 280 ps or more. At the top, the partitions' clock pins are taken off too. Each partition gets a branch of its own, with a buffer every 60 um from the point of the clock's root net nearest its pin and the last one beside the pin. A partition's registers are clocked, on average, its mean latency after its pin. The view gives only the earliest and latest flop, so the abstract writes the mean of the slow corner beside each view. Balanced on the latest flop, the routed line banks' registers were clocked 51 ps before the top's on average. The branches and the top's registers are then balanced at the slow corner, with each partition aimed early or late by the difference that routing made to its branch on the routed top of 0726d3b (from 35 ps later for ``u_line_bank_0`` to 40 ps earlier for ``u_line_bank_2``). The latest partition sets how many buffers (about 19 ps each) go in series ahead of the top's root buffers. These stand at the driver of the clock's root net, since at the late branch's root buffer, far from the driver, they took the free registers' root there and back. Each earlier partition then gets buffers in series at its pin (about 22 ps each) until it is within half a buffer of its aim in the placement estimate. On the placed top of ``runs/top-reshaped.rst`` the branches came 0 to 13 ps from their aims.
 
-At the top, a clock gate whose registers spread over more than 150 um (half perimeter) gets a copy, on the same clock, enable and test enable, for each further run of its registers along the strip, so that the tree below each copy stays local. A leaf whose registers spread over more than 60 um gets a twin of its leaf buffer for each further run, in the registers' own tree and in the trees below the clock gates alike. Each clock gate's tree is built on its own, and the tree builder's balancing left the gated registers early against the free ones. A gate whose registers come more than 15 ps before the free registers' mean therefore gets tree buffers in series ahead of its clock pin, about 20 ps each.
+At the top, a clock gate whose registers spread over more than 150 um (half perimeter) gets a copy, on the same clock, enable and test enable, for each further run of its registers along the strip, so that the tree below each copy stays local. A leaf whose registers spread over more than 60 um gets a twin of its leaf buffer for each further run, in the registers' own tree and in the trees below the clock gates alike. Each clock gate's tree is built on its own, and the tree builder's balancing left the gated registers from 120 ps before to 70 ps after the free ones. Every group of registers, those behind one gate and the free ones, that comes more than 15 ps before the latest group therefore gets tree buffers in series, about 20 ps each, ahead of its gate's clock pin or ahead of the free registers' own root.
 
-On the routed top of ``runs/top-reshaped.rst`` the top's own registers are clocked from 390.8 to 959.6 ps at the slow corner (mean 690.1 ps), and the tree, not the branches, sets its hold and port skew misses. The cuts of the gates' leaves, the buffers ahead of the gates and the root delay buffers at the driver were added in commit 2929e71. A tree built with them on the placement of commit 18eeb9e clocks the top's registers from 599 to 709 ps, where they spread from 613 to 758 ps without them. No layout has been routed with them yet.
+On the routed top of ``runs/top-reshaped.rst`` the top's own registers are clocked from 390.8 to 959.6 ps at the slow corner (mean 690.1 ps), and the tree, not the branches, sets its hold and port skew misses. With the cuts of the gates' leaves, the balance of register groups and the root delay buffers at the driver (commit 5f3c2ee), the top of ``runs/top-tree-hold.rst`` clocks its registers from 626 to 696 ps after the tree stage in the placement estimate. At global route the writeback places' subtrees came about 80 ps later than that estimate, and hold repair there mends what that leaves. No layout has been routed to its end with them yet.
 
 The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` through a four-phase request and acknowledge handshake. Address, write data and direction are held in registers that no reset clears and that change only while request and acknowledge are both low. The read data returns in a register of the core domain that changes only while the acknowledge is low. The fabric side's acknowledge synchronizer resets to busy, so after a fabric reset the first transfer waits until the core side has dropped its acknowledge. The core side's reset state is synchronized into the fabric domain to answer ERROR during a core reset.
 

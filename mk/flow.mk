@@ -22,8 +22,16 @@ vdb_miss_tracker_DROUTE_END_ITER := 7
 vdb_top_DROUTE_END_ITER := 1
 
 # setup repair after the clock tree on the miss tracker: only the worst
-# endpoint, five passes, without the last gasp
-vdb_miss_tracker_CTS_SETTINGS := CTS_REPAIR_TNS=0 CTS_MAX_PASSES=5 CTS_REPAIR_OPTIONS=-skip_last_gasp
+# endpoint, without the last gasp. With the entry gates' own tree edits
+# (flow/cts_vdb_miss_tracker.tcl), forty passes took the worst endpoint from
+# -71.3 to -52.9 ps in about a minute on 3 threads, where five had stopped on
+# the tag gates' enables. The swap to faster cells that follows the passes
+# then took it back to -72.4 ps, so it is skipped here. CTS_TAG_OFFSET_PS
+# puts the tag registers 30 ps after the mean of all registers: each ps later
+# gives the tag enables a ps, and moves that mean, from which every port
+# budget counts, by about 0.4 ps, since they are 3,200 of the 8,025.
+vdb_miss_tracker_CTS_SETTINGS := CTS_REPAIR_TNS=0 CTS_MAX_PASSES=40 \
+    CTS_REPAIR_OPTIONS="-skip_last_gasp -skip_crit_vt_swap" CTS_TAG_OFFSET_PS=30
 # The line bank's setup repair keeps its buffers: at global route the
 # unbuffering move took out 92 of them, among them drivers placed beside weak
 # gates, and WNS went from -61.3 to -124.0 ps.
@@ -43,8 +51,10 @@ vdb_top_CTS_SETTINGS := CTS_LEAF_SPAN_UM=60 CTS_GATE_SPAN_UM=150 \
 vdb_line_bank_ROUTE_SETTINGS := ROUTE_REPAIR_OPTIONS=-skip_buffer_removal
 # Its markers after one iteration lay on M2 (57%) and M3 (26%), where the
 # cells' pins are reached, so global routing holds back more of those two.
-vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=5 ROUTE_REPAIR_OPTIONS=-skip_last_gasp \
-    ROUTING_ADJUSTMENT_LAYERS="M2 0.35 M3 0.25"
+# Its setup repair at global route takes forty passes, as after the tree,
+# and the margins are for the second repair_design (flow/route_vdb_miss_tracker.tcl).
+vdb_miss_tracker_ROUTE_SETTINGS := ROUTE_REPAIR_TNS=0 ROUTE_MAX_PASSES=40 ROUTE_REPAIR_OPTIONS=-skip_last_gasp \
+    ROUTING_ADJUSTMENT_LAYERS="M2 0.35 M3 0.25" ROUTE_SLEW_MARGIN=25 ROUTE_CAP_MARGIN=20
 
 # The top's global route still overflowed after 14 extra iterations of
 # about seven minutes each, so after ten it keeps the overflow. The

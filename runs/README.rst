@@ -367,6 +367,26 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 24
      - 57.0%
      - 122.80 x 122.85
+   * - ``vdb_miss_tracker``
+     - base, the same placement with the entry gates' tree edits and useful skew (flow of ce12778)
+     - clock tree, global route
+     - -46.7
+     - -14,198
+     - -17.1
+     - 0
+     - n/a
+     - 57.3%
+     - 122.80 x 122.85
+   * - ``vdb_miss_tracker``
+     - prefetch, placed at 0.60 with routability-driven placement, the same tree edits (flow of ce12778)
+     - clock tree
+     - -99.4
+     - -38,925
+     - -19.6
+     - n/a
+     - n/a
+     - 60.2%
+     - 122.80 x 122.85
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -408,5 +428,6 @@ Records:
 - ``outline-reshape.rst``: the line bank reshaped for a 2:1 top, its rebuild and sign-off run
 - ``tracker-routability.rst``: the tracker placed for routability and routed to 24 markers, with its sign-off run
 - ``top-base-signoff.rst``: every level rebuilt again with the same figures, a stopped trial of more routing iterations on the tracker, and the top's whole sign-off run, target script, scan shift simulation and flat timing
+- ``tracker-closure.rst``: the tracker's entry gates on their leaves, delayed to their registers, useful skew per leaf and repair with margins, judged at the tree and global route in both revisions
 
 Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - A 60 um north strip has about 2,050 free tracks for about 2,000 crossing wires.
      - serious
      - An 80 um strip and an outline of about 550 x 270 um, fixed before freeze. The placed top then had about 3,700 nets crossing beside the tracker, against about 3,900 horizontal tracks in an 81 um strip, and global routing overflowed. The strip is now 124.2 um in both revisions, in a die of 590.5 x 330.2 um then and of 620.78 x 318.87 um since the outline was reshaped (finding 26). The west pins lie beside the strip and no rows lie below it, which left 830 units of overflow over one line bank's lookup pins (runs/top-base-first-gds.rst). With no rows in a 5.4 um band along the partitions' pin edge either, global routing ends with no overflow (runs/top-base-pin-band.rst). On the reshaped top the rows just above that band held 35% of the router's markers after two iterations, so the band is 10.8 um from commit 2929e71 on.
-     - top placement and its global route congestion (runs/top-base-strip.rst, runs/top-base-pin-band.rst), and the reshaped top's global route, which ends with no overflow (runs/top-reshaped.rst). No top has yet been built with the 10.8 um band.
+     - top placement and its global route congestion (runs/top-base-strip.rst, runs/top-base-pin-band.rst), and the reshaped top's global route, which ends with no overflow (runs/top-reshaped.rst). The top of runs/top-tree-hold.rst, built with the 10.8 um band, ends global routing with no overflow and left 52,650 and 19,490 markers after its first two detailed iterations, against 71,492 and 35,996; its route has not been finished.
    * - 13
      - Each SRAM column carries four element columns, 552 pins over 16.72 um.
      - serious

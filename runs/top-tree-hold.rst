@@ -41,7 +41,7 @@ Fixes
 - The delay buffers for a late partition stand at the net's driver.
 - ``repair_hold_split`` (``flow/common.tcl``, ``HOLD_SPLIT_ROUNDS``) gives the hold-failing loads of such a net a buffer of their own and runs hold repair again, after the tree and, on the top, after global route.
 - The top's SDC sets Liberty's 320 ps slew limit on the design.
-- The band without rows along the partitions' pins is 10.8 um instead of 5.4 um, since the first 4.6 um of rows above the old band held 7% of the placed cell area and 35% of the router's markers after two iterations (``make marker-map-vdb_top`` on the route of 18eeb9e).
+- The band without rows along the partitions' pins is 10.8 um instead of 5.4 um, since the first 4.6 um of rows above the old band held 7% of the placed cell area and 35% of the router's markers after two iterations (``make marker-map-vdb_top`` on the route of 18eeb9e, ``pictures/top_base_markers_reshaped.png``).
 
 Results
 -------

@@ -91,6 +91,10 @@ Flow figures at the slow corner unless named. Run 1 is the flow of 2929e71 (cut 
      - 35,996
      - 
      - 19,490
+   * - Third detailed iteration: markers
+     - not run
+     - 
+     - 15,921
 
 On the placement of run 1, a trial of the group balance brought the registers to 630 to 695 ps after the tree stage, and one round of the split took hold from -67.7 and -51.3 ps to +6.0 and +5.8 ps.
 

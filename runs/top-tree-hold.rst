@@ -91,10 +91,14 @@ Flow figures at the slow corner unless named. Run 1 is the flow of 2929e71 (cut 
      - 35,996
      - 
      - 19,490
-   * - Third detailed iteration: markers
+   * - Third to eighth detailed iterations: markers
      - not run
      - 
-     - 15,921
+     - 15,921, 3,230, 1,324, 857, 544, 385
+   * - Detailed route, eight iterations
+     - 
+     - 
+     - 3 h 13 min on 5 threads, 0 antenna violations, 0 unrouted nets
 
 On the placement of run 1, a trial of the group balance brought the registers to 630 to 695 ps after the tree stage, and one round of the split took hold from -67.7 and -51.3 ps to +6.0 and +5.8 ps.
 
@@ -116,4 +120,4 @@ Where the writeback places' clock goes late was read on run 2's tree database in
 What was not run
 ----------------
 
-Run 2 routed on without hold repair at global route, as its settings then stood. The detailed route, final stage and sign-off of the new top were not run to their end in this work, nor its target script and scan shift simulation. Run 1 was stopped a fifth of the way through its first detailed iteration, with 17,543 markers there against 21,520 for the top of 18eeb9e at the same point (5 threads against 8). The routed clock of the writeback places was not compared with the tree's estimate.
+Run 2 routed on without hold repair at global route, as its settings then stood. Its eight detailed iterations ended at 385 markers, still falling. The route stage's summary was written (``385 router violations, 0 antenna violations, 0 unrouted nets``), and the stage then stopped on a tool error in its checks (``invalid command name "sta::define_sta_cmds"``, raised through OpenSTA's unknown-command handler), so ``route.odb`` was not written; ``detail_route.odb`` holds the routed layout, and ``ROUTE_CHECKS_ONLY=1`` reruns those checks on it. The final stage and sign-off of the new top were not run in this work, nor its target script and scan shift simulation. Run 1 was stopped a fifth of the way through its first detailed iteration, with 17,543 markers there against 21,520 for the top of 18eeb9e at the same point (5 threads against 8). The routed clock of the writeback places was not compared with the tree's estimate.

@@ -34,14 +34,14 @@ Closed in this round:
 - Line bank: the tag SRAMs are clocked before the registers' mean and the data SRAMs about 30 ps after it, and hold repair keeps a setup margin, so that the SRAMs' input windows can be met. Sign-off now ends SIGNOFF OPEN with 24 passed (was FAIL): setup -50.5 ps (was -72.7 ps), hold met at the slow and typical corners and -11.9 ps fast (was -23.7, -40.3 and -51.0 ps), 5 router markers after sixteen iterations (`runs/line-bank-closure.rst`).
 - Top's tree: leaves below clock gates are cut like the register tree's, every group of registers is brought up to the latest group, and the root delay buffers stand at the net's driver. After the tree stage the top's registers span 626 to 696 ps, against 613 to 758 ps, and the 374.6 ps clock slew leaf is cut (`runs/top-tree-hold.rst`).
 - Hold repair that splits drivers: a hold miss whose driver also feeds setup-critical paths gets a buffer of its own, and the top repairs hold at global route again. On the new top the tree stage ends at setup -7.4 ps and hold -9.0 and +2.7 ps (was -48.3, -67.7 and -56.6 ps), and a trial of the global route stage ended at hold +6.0 and +4.4 ps after 25 minutes of hold repair. The top's SDC sets Liberty's slew limit on the design, which the partitions' views leave off their pins.
-- Top routing: the band without rows along the partitions' pins is 10.8 um, and the route runs eight iterations. On the new placement global route demand fell by 9%, and the first three detailed iterations left 52,650, 19,490 and 15,921 markers, where the first two had left 71,492 and 35,996.
+- Top routing: the band without rows along the partitions' pins is 10.8 um, and the route runs eight iterations. On the new placement global route demand fell by 9%, and its eight detailed iterations fell from 52,650 to 385 markers (the old top's two had left 71,492 and 35,996). That run did not yet repair hold at global route, and its final stage and sign-off were not run.
 - Tracker: its entry gates drive their leaf buffers and are delayed to their registers, with useful skew per leaf inside the port skew limit. At global route setup is -46.7 ps against -140.6 ps and hold -17.1 ps against -44.7 ps (`runs/tracker-closure.rst`).
 - `make signoff` runs the whole sign-off of both revisions from an empty build folder, and `doc/integration.rst` is the integration team's reference.
 
 Open (each also in `signoff/pending`):
 - Line bank: setup -50.5 ps, through hold cells on `element_write[1]`'s input net that both repairs inserted with too small a margin for the routed delay; output setup -29.6 ps on the `lookup_hit` outputs; hold -11.9 ps fast at `tags[0]`; 64 slew pins behind the small hold cells; 5 markers and 3 LVS shorts at the power grid's via stacks under the pins.
 - Tracker: not routed with the new tree. The bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay on those paths meets both within the present split of the boundary budget between the tracker and the top; prefetch at global route -113.4 ps on the tag gates' enables. Its sign-off figures are still those of `runs/tracker-routability.rst`.
-- Top: not routed with the new tree. Its sign-off figures are still those of `runs/top-reshaped.rst` (SIGNOFF FAIL, 21 passed). At global route the writeback places' subtrees come about 80 ps later than the tree's estimate, and setup is led by `u_line_bank_3/lookup_line[7]` and the core reset into `u_line_bank_3` (-94.6 ps). Whether the top's route converges in eight iterations, its DRC and LVS, and flat timing are not known.
+- Top: not routed with the new tree. Its sign-off figures are still those of `runs/top-reshaped.rst` (SIGNOFF FAIL, 21 passed). At global route the writeback places' subtrees come about 80 ps later than the tree's estimate, and setup is led by `u_line_bank_3/lookup_line[7]` and the core reset into `u_line_bank_3` (-94.6 ps). Its route ended eight iterations at 385 markers, still falling; its DRC, LVS and flat timing are not known.
 - Bench: eight mutants survive (line bank 27, tracker 2, 17, 23 and 91, top 14, 102 and 105), four of them argued equivalent at the ports and the others visible only inside the design or in cycle counts that the documents do not bound (`tb/README.rst`).
 - The prefetch revision through routing, and release 1.0.
 

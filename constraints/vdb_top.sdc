@@ -156,7 +156,7 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # asynchronous clocks, so no hold check across them
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# the acknowledge, the core's reset state and the read data return through synchronizers and a register held under the acknowledge
+# the acknowledge returns through a synchronizer, and the read data and refusal in registers held under it
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # asynchronous clocks, so no hold check across them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

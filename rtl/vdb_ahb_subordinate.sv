@@ -22,7 +22,7 @@ module vdb_ahb_subordinate #(
     output logic [31:0]                   access_data,
     input  logic                          access_acknowledge,
     input  logic [31:0]                   access_read_data,
-    input  logic                          access_enabled
+    input  logic                          access_refused
 );
 
     localparam logic [2:0] WORD_SIZE = 3'd2;
@@ -36,10 +36,15 @@ module vdb_ahb_subordinate #(
     } state_type;
 
     // crossing status
-    // the acknowledge reads busy after a fabric reset until the core side is seen idle
-    logic acknowledge_synchronized;
-    logic acknowledge_seen;
-    logic core_enabled;
+    // A fabric reset cuts the request, and the core side may still answer it.
+    // Within the 1 ns crossing bound the last such acknowledge has fallen and
+    // passed the fabric synchronizer five fabric cycles after the cut, so the
+    // acknowledge reads busy during a reset and for eight cycles after it.
+    localparam int QUIET_CYCLES = 8;
+
+    logic                    acknowledge_synchronized;
+    logic [QUIET_CYCLES-1:0] reset_quiet;
+    logic                    acknowledge_seen;
 
     vdb_synchronizer acknowledge_synchronizer (
         .clock    (fabric_clk),
@@ -49,16 +54,12 @@ module vdb_ahb_subordinate #(
 
     always_ff @(posedge fabric_clk) begin
         if (!fabric_rst_n)
-            acknowledge_seen <= 1'b1;
+            reset_quiet <= '1;
         else
-            acknowledge_seen <= acknowledge_synchronized;
+            reset_quiet <= reset_quiet << 1;
     end
 
-    vdb_synchronizer enabled_synchronizer (
-        .clock    (fabric_clk),
-        .data_in  (access_enabled),
-        .data_out (core_enabled)
-    );
+    assign acknowledge_seen = acknowledge_synchronized | reset_quiet[QUIET_CYCLES-1];
 
     // address phase
     state_type                      state;
@@ -83,7 +84,7 @@ module vdb_ahb_subordinate #(
 
     // held request
     // address, data and direction change only while request and acknowledge are both low, and no reset touches them
-    assign launch = ((state == DATA) | (state == LAUNCH)) & core_enabled & ~acknowledge_seen;
+    assign launch = ((state == DATA) | (state == LAUNCH)) & ~acknowledge_seen;
 
     always_ff @(posedge fabric_clk) begin
         if (launch) begin
@@ -94,6 +95,8 @@ module vdb_ahb_subordinate #(
     end
 
     // transfer
+    // once launched, a transfer ends only with the core side's answer, which is
+    // refused while the core side is in reset
     always_ff @(posedge fabric_clk) begin
         if (!fabric_rst_n) begin
             state <= IDLE;
@@ -107,7 +110,7 @@ module vdb_ahb_subordinate #(
                     hreadyout <= 1'b1;
                     if (accept) begin
                         hreadyout <= 1'b0;
-                        if (size_error || !core_enabled) begin
+                        if (size_error) begin
                             state <= ERROR;
                             hresp <= 1'b1;
                         end else begin
@@ -116,10 +119,7 @@ module vdb_ahb_subordinate #(
                     end
                 end
                 DATA, LAUNCH: begin
-                    if (!core_enabled) begin
-                        state <= ERROR;
-                        hresp <= 1'b1;
-                    end else if (launch) begin
+                    if (launch) begin
                         state <= WAIT;
                         access_request <= 1'b1;
                     end else begin
@@ -127,14 +127,15 @@ module vdb_ahb_subordinate #(
                     end
                 end
                 WAIT: begin
-                    if (!core_enabled) begin
-                        state <= ERROR;
+                    if (acknowledge_seen) begin
                         access_request <= 1'b0;
-                        hresp <= 1'b1;
-                    end else if (acknowledge_seen) begin
-                        state <= IDLE;
-                        access_request <= 1'b0;
-                        hreadyout <= 1'b1;
+                        if (access_refused) begin
+                            state <= ERROR;
+                            hresp <= 1'b1;
+                        end else begin
+                            state <= IDLE;
+                            hreadyout <= 1'b1;
+                        end
                     end
                 end
                 default: begin

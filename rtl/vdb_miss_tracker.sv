@@ -1470,7 +1470,7 @@ module vdb_miss_tracker
             fill_done <= fill_done_now | fill_done_early;
             fill_dropped <= fill_drop;
             event_hit <= count_four(element_served & element_hit);
-            event_merge <= count_four(element_served & element_pending);
+            event_merge <= count_four(element_served & (element_pending | element_miss));
             event_miss <= 2'(allocate_demand[0]) + 2'(allocate_demand[1]);
             event_forced <= 2'(allocate_demand[0] & victim_forced[0]) + 2'(allocate_demand[1] & victim_forced[1]);
             event_fill <= fill_write_now;

@@ -275,6 +275,7 @@ module vdb_top
 
     // stage G and the pass registers
     logic [STREAMS*PREFETCH_LENGTH_WIDTH-1:0] stream_prefetch_length;
+    logic [STREAMS*PREFETCH_LENGTH_WIDTH-1:0] stream_prefetch_length_next;
     logic [STREAMS*PREFETCH_STRIDE_WIDTH-1:0] stream_prefetch_stride;
     logic [STREAMS-1:0]                       stream_prefetch_enable;
 
@@ -302,7 +303,7 @@ module vdb_top
         .prefetch_line          (prefetch_line),
         .prefetch_stream        (prefetch_stream),
         .prefetch_taken         (prefetch_taken),
-        .stream_prefetch_length (stream_prefetch_length),
+        .stream_prefetch_length_next (stream_prefetch_length_next),
         .stream_prefetch_stride (stream_prefetch_stride),
         .stream_prefetch_enable (stream_prefetch_enable),
         .lookup_valid           (lookup_valid),
@@ -734,6 +735,7 @@ module vdb_top
         .stream_quota           (stream_quota),
         .stream_lines           (stream_lines),
         .stream_prefetch_length (stream_prefetch_length),
+        .stream_prefetch_length_next (stream_prefetch_length_next),
         .stream_prefetch_stride (stream_prefetch_stride),
         .stream_prefetch_enable (stream_prefetch_enable)
     );
@@ -777,7 +779,7 @@ module vdb_top
     logic [31:0]                   access_data;
     logic                          access_acknowledge;
     logic [31:0]                   access_read_data;
-    logic                          access_enabled;
+    logic                          access_refused;
 
     vdb_top_registers registers (
         .core_clk               (core_clk),
@@ -788,7 +790,7 @@ module vdb_top
         .access_data            (access_data),
         .access_acknowledge     (access_acknowledge),
         .access_read_data       (access_read_data),
-        .access_enabled         (access_enabled),
+        .access_refused         (access_refused),
         .counters_clear         (counters_clear),
         .quota_write            (quota_write),
         .length_write           (length_write),
@@ -824,7 +826,7 @@ module vdb_top
         .access_data        (access_data),
         .access_acknowledge (access_acknowledge),
         .access_read_data   (access_read_data),
-        .access_enabled     (access_enabled)
+        .access_refused     (access_refused)
     );
 
     // own chains are stitched in the flow

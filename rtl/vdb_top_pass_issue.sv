@@ -33,7 +33,7 @@ module vdb_top_pass_issue
     input  logic [STREAM_WIDTH-1:0]                               prefetch_stream,
     output logic                                                  prefetch_taken,
 
-    input  logic [STREAMS*PREFETCH_LENGTH_WIDTH-1:0]              stream_prefetch_length,
+    input  logic [STREAMS*PREFETCH_LENGTH_WIDTH-1:0]              stream_prefetch_length_next,
     input  logic [STREAMS*PREFETCH_STRIDE_WIDTH-1:0]              stream_prefetch_stride,
     input  logic [STREAMS-1:0]                                    stream_prefetch_enable,
 
@@ -485,6 +485,8 @@ module vdb_top_pass_issue
     end
 
     // stream settings of the pass
+    // the length is the stream table's next value, so that it already counts
+    // the group accepted in the cycle before, whose decrement lands at this edge
     if (PREFETCH) begin : prefetch_settings
         logic [PREFETCH_LENGTH_WIDTH-1:0] length;
         logic [PREFETCH_STRIDE_WIDTH-1:0] stride;
@@ -496,7 +498,7 @@ module vdb_top_pass_issue
             enable = 1'b0;
             for (int stream = 0; stream < STREAMS; stream++) begin
                 length = length | ({PREFETCH_LENGTH_WIDTH{stream_next == STREAM_WIDTH'(stream)}}
-                                   & stream_prefetch_length[stream*PREFETCH_LENGTH_WIDTH +: PREFETCH_LENGTH_WIDTH]);
+                                   & stream_prefetch_length_next[stream*PREFETCH_LENGTH_WIDTH +: PREFETCH_LENGTH_WIDTH]);
                 stride = stride | ({PREFETCH_STRIDE_WIDTH{stream_next == STREAM_WIDTH'(stream)}}
                                    & stream_prefetch_stride[stream*PREFETCH_STRIDE_WIDTH +: PREFETCH_STRIDE_WIDTH]);
                 enable = enable | ((stream_next == STREAM_WIDTH'(stream)) & stream_prefetch_enable[stream]);

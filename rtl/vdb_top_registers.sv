@@ -15,7 +15,7 @@ module vdb_top_registers
     input  logic [31:0]                                 access_data,
     output logic                                        access_acknowledge,
     output logic [31:0]                                 access_read_data,
-    output logic                                        access_enabled,
+    output logic                                        access_refused,
 
     output logic                                        counters_clear,
     output logic [STREAMS-1:0]                          quota_write,
@@ -48,7 +48,10 @@ module vdb_top_registers
     localparam logic [31:0] CONFIGURATION = {17'd0, 3'(FILL_PLACES), 3'(WRITEBACK_PLACES), PREFETCH, 8'(MISS_ENTRIES)};
 
     // handshake
-    // the core side takes no request until it has seen the request low after its reset
+    // A request seen during a core reset is acknowledged as refused and never
+    // performed, even once the reset has ended, since the acknowledge then stays
+    // high until the request falls. The fabric side answers each transfer from
+    // this acknowledge alone, so its answer always matches what was done.
     logic request_seen;
     logic perform;
 
@@ -58,19 +61,18 @@ module vdb_top_registers
         .data_out (request_seen)
     );
 
-    assign perform = access_enabled & request_seen & ~access_acknowledge;
+    assign perform = core_rst_n & request_seen & ~access_acknowledge;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-            access_enabled <= 1'b0;
+            if (!access_acknowledge)
+                access_refused <= 1'b1;
+            access_acknowledge <= request_seen;
+        end else if (perform) begin
+            access_acknowledge <= 1'b1;
+            access_refused <= 1'b0;
+        end else if (!request_seen) begin
             access_acknowledge <= 1'b0;
-        end else begin
-            if (!request_seen)
-                access_enabled <= 1'b1;
-            if (perform)
-                access_acknowledge <= 1'b1;
-            else if (!request_seen)
-                access_acknowledge <= 1'b0;
         end
     end
 
@@ -107,7 +109,7 @@ module vdb_top_registers
             read_value = read_value | ({32{access_address == COUNTER_ADDRESS + WORD_ADDRESS_WIDTH'(counter)}} & counters[counter*32 +: 32]);
     end
 
-    // the read data changes only while the acknowledge is low
+    // read data and refusal change only while the acknowledge is low
     always_ff @(posedge core_clk) begin
         if (perform)
             access_read_data <= read_value;

@@ -30,6 +30,7 @@ module vdb_top_stream_table
     output logic [STREAMS*QUOTA_WIDTH-1:0]              stream_quota,
     output logic [STREAMS*QUOTA_WIDTH-1:0]              stream_lines,
     output logic [STREAMS*PREFETCH_LENGTH_WIDTH-1:0]    stream_prefetch_length,
+    output logic [STREAMS*PREFETCH_LENGTH_WIDTH-1:0]    stream_prefetch_length_next,
     output logic [STREAMS*PREFETCH_STRIDE_WIDTH-1:0]    stream_prefetch_stride,
     output logic [STREAMS-1:0]                          stream_prefetch_enable
 );
@@ -129,8 +130,18 @@ module vdb_top_stream_table
         // prefetch settings
         if (PREFETCH) begin : prefetch
             logic [PREFETCH_LENGTH_WIDTH-1:0] length;
+            logic [PREFETCH_LENGTH_WIDTH-1:0] length_next;
             logic [PREFETCH_STRIDE_WIDTH-1:0] stride;
             logic                             enable;
+
+            always_comb begin
+                if (length_write[stream])
+                    length_next = write_data[PREFETCH_LENGTH_WIDTH-1:0];
+                else if (requested)
+                    length_next = length_after;
+                else
+                    length_next = length;
+            end
 
             always_ff @(posedge core_clk) begin
                 if (!core_rst_n) begin
@@ -138,10 +149,7 @@ module vdb_top_stream_table
                     stride <= '0;
                     enable <= 1'b0;
                 end else begin
-                    if (length_write[stream])
-                        length <= write_data[PREFETCH_LENGTH_WIDTH-1:0];
-                    else if (requested)
-                        length <= length_after;
+                    length <= length_next;
                     if (stride_write[stream])
                         stride <= write_data[PREFETCH_STRIDE_WIDTH-1:0];
                     if (enable_write)
@@ -150,10 +158,12 @@ module vdb_top_stream_table
             end
 
             assign stream_prefetch_length[stream*PREFETCH_LENGTH_WIDTH +: PREFETCH_LENGTH_WIDTH] = length;
+            assign stream_prefetch_length_next[stream*PREFETCH_LENGTH_WIDTH +: PREFETCH_LENGTH_WIDTH] = length_next;
             assign stream_prefetch_stride[stream*PREFETCH_STRIDE_WIDTH +: PREFETCH_STRIDE_WIDTH] = stride;
             assign stream_prefetch_enable[stream] = enable;
         end else begin : no_prefetch
             assign stream_prefetch_length[stream*PREFETCH_LENGTH_WIDTH +: PREFETCH_LENGTH_WIDTH] = '0;
+            assign stream_prefetch_length_next[stream*PREFETCH_LENGTH_WIDTH +: PREFETCH_LENGTH_WIDTH] = '0;
             assign stream_prefetch_stride[stream*PREFETCH_STRIDE_WIDTH +: PREFETCH_STRIDE_WIDTH] = '0;
             assign stream_prefetch_enable[stream] = 1'b0;
         end

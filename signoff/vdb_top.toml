@@ -115,8 +115,8 @@ reason = "a fill that has waited out its patience is written in that cycle (fill
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["access_request", "access_acknowledge", "access_enabled"]
-reason = "register access handshake: the request into core_clk, the acknowledge and the core's reset state back into fabric_clk, each through two flops"
+from = ["access_request", "access_acknowledge"]
+reason = "register access handshake: the request into core_clk and the acknowledge back into fabric_clk, each through two flops"
 
 [[crossing]]
 scheme = "reset"
@@ -139,5 +139,5 @@ reason = "held in fabric_clk registers from the request's rise until the acknowl
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_read_data"]
+from = ["access_read_data", "access_refused"]
 reason = "held in core_clk registers from the acknowledge's rise until the request falls; fabric_clk takes them only after the synchronized acknowledge rises"

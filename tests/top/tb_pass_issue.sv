@@ -141,7 +141,7 @@ module tb_pass_issue;
         .prefetch_line          (prefetch_line),
         .prefetch_stream        (3'd7),
         .prefetch_taken         (prefetch_taken),
-        .stream_prefetch_length (stream_prefetch_length),
+        .stream_prefetch_length_next (stream_prefetch_length),
         .stream_prefetch_stride (stream_prefetch_stride),
         .stream_prefetch_enable (stream_prefetch_enable),
         .lookup_valid           (lookup_valid),

@@ -44,7 +44,7 @@ module tb_registers;
     logic [31:0]                              access_data;
     logic                                     access_acknowledge;
     logic [31:0]                              access_read_data;
-    logic                                     access_enabled;
+    logic                                     access_refused;
     logic                                     counters_clear;
     logic [STREAMS-1:0]                       quota_write;
     logic [STREAMS-1:0]                       length_write;
@@ -93,7 +93,7 @@ module tb_registers;
         .access_data        (access_data),
         .access_acknowledge (access_acknowledge),
         .access_read_data   (access_read_data),
-        .access_enabled     (access_enabled)
+        .access_refused     (access_refused)
     );
 
     vdb_top_registers registers (
@@ -105,7 +105,7 @@ module tb_registers;
         .access_data            (access_data),
         .access_acknowledge     (access_acknowledge),
         .access_read_data       (access_read_data),
-        .access_enabled         (access_enabled),
+        .access_refused         (access_refused),
         .counters_clear         (counters_clear),
         .quota_write            (quota_write),
         .length_write           (length_write),

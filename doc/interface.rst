@@ -231,11 +231,11 @@ Line addresses are byte address bits ``[39:6]``. Every channel moves one transfe
      - 8
      - ``mem_wb_credit``
 
-Both sides must wait 16 cycles after their own reset ends before the first transfer or credit, which covers the skew between the two sides' reset synchronizers. Transfers that a side sends while the other side may still be in reset are not allowed, and the network's port logic must be reset with ``core_rst_n``, so that no fill for a request sent before a core reset arrives after it.
+The network sends no fill or credit before the 21st ``core_clk`` edge after ``core_rst_n`` rises. Transfers that a side sends while the other side may still be in reset are not allowed, and the network's port logic must be reset with ``core_rst_n``, so that no fill for a request sent before a core reset arrives after it.
 
 A writeback sends only the elements in ``mem_wb_mask``, which are the stored elements of the line. The network must serve a request after every writeback to the same line sent in an earlier cycle. The buffer sends a read of a line only in a later cycle than a writeback of that line.
 
-Fill identifiers are the request's ``mem_req_id``. At most one request is outstanding for each identifier, so the network may return fills in any order. A fill is taken by the buffer at the edge at which ``mem_fill_valid`` is high, and the buffer returns its credit once the fill has been written and its waiting loads answered.
+Fill identifiers are the request's ``mem_req_id``. At most one request is outstanding for each identifier, so the network may return fills in any order. A fill is taken by the buffer at the edge at which ``mem_fill_valid`` is high, and the buffer returns its credit once the fill has been written and its last answers chosen, which can be before they reach the lane port.
 
 Stream table and release
 ------------------------
@@ -252,12 +252,12 @@ A new line at set ``s`` takes one of the four ways at ``s`` in this order: an in
 Prefetch revision
 -----------------
 
-In the prefetch revision each stream has a 16-bit remaining length (elements), a signed 24-bit stride (bytes) and an enable. The remaining length falls by one for each accepted element of the stream and stops at zero. When an enabled stream misses and no prefetch of that stream is queued or being computed, the buffer multiplies the remaining length by the stride and queues the next lines in the direction of the stride, up to eight and no further than that product reaches. Prefetched lines are read like misses and hold no load. A prefetch line that is already in the buffer or pending, or that could only take a way by forced eviction, is dropped. A prefetch line that finds no free resource in its cycle is offered again, ahead of the lines queued behind it. In the base revision these registers read as zero and writes to them are ignored.
+In the prefetch revision each stream has a 16-bit remaining length (elements), a signed 24-bit stride (bytes) and an enable. The remaining length falls by one for each accepted element of the stream and stops at zero. When an enabled stream misses while the prefetch engine is idle (no line of any stream queued, being computed or on its way to the lookup), the buffer multiplies the remaining length by the stride and queues the lines after the missing line in the direction of the stride, up to eight, and no further than the line that holds the missing line's base address plus that product. A miss while the engine is busy starts no prefetch. Prefetch line addresses wrap modulo 2\ :sup:`34`. Prefetched lines are read like misses and hold no load. A prefetch line that is already in the buffer or pending, or that could only take a way by forced eviction, is dropped. A prefetch line that finds no free resource in its cycle is offered again, ahead of the lines queued behind it. Clearing a stream's enable bit starts no new prefetch of the stream, and lines already queued are still requested. In the base revision these registers read as zero and writes to them are ignored.
 
 Registers
 ---------
 
-The registers are reached through the AHB-Lite subordinate port, 32-bit words at word-aligned addresses. Only word transfers (``hsize`` of 2) are supported. Other sizes, and any access while the core is in reset, get an ERROR response with no effect. Unlisted addresses read as zero and ignore writes. Each access crosses to ``core_clk`` and back, so ``hreadyout`` is low for several cycles of each transfer.
+The registers are reached through the AHB-Lite subordinate port, 32-bit words at word-aligned addresses. Only word transfers (``hsize`` of 2) are supported. Other sizes, and any access while the core is in reset, get an ERROR response with no effect. Unlisted addresses read as zero and ignore writes. Bits outside a register's listed fields read as zero and ignore writes. Each access crosses to ``core_clk`` and back, so ``hreadyout`` is low for several cycles of each transfer.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +355,6 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. The clocks must run during reset.
 
-While the core side is in reset, and for 16 cycles after its synchronized reset ends, ``lane_req_ready``, ``lane_rsp_valid``, ``mem_req_valid``, ``mem_wb_valid`` and ``mem_fill_credit`` are low and fills are not taken. A core reset clears every line, miss entry, stream count and quota (to its reset value), the prefetch settings and the counters. Loads that were outstanding are never answered, and dirty lines are lost. A fabric reset alone leaves all core state in place.
+The buffer takes fills from the 20th ``core_clk`` edge after ``core_rst_n`` rises (the 21st when its synchronizer takes three cycles), and a fill at an earlier edge is dropped without its credit being returned. ``lane_req_ready``, ``lane_rsp_valid``, ``mem_req_valid``, ``mem_wb_valid`` and ``mem_fill_credit`` are low while the core side is in reset and at every edge up to that one. A core reset clears every line, miss entry, stream count and quota (to its reset value), the prefetch settings and the counters. Loads that were outstanding are never answered, and dirty lines are lost. A fabric reset alone leaves all core state in place.
 
 While the fabric side is in reset, ``hreadyout`` is low and no transfer is accepted. After a fabric reset the first transfer waits until the core side has completed any crossing that was under way. While only the core side is in reset, AHB transfers are accepted and answered with ERROR.

@@ -194,7 +194,7 @@ Resets
 
 Both resets are active low and may be asserted asynchronously. Each is released through a two-flop synchronizer of plain scan flops in its domain, so the block leaves reset two or three cycles after the pin rises. Both clocks must run while a reset is asserted. The partitions take the top's synchronized core reset.
 
-The memory network's port logic must be reset with ``core_rst_n``, so that no fill for a request sent before a core reset arrives after it. After either side's reset ends, that side must wait 16 cycles before its first transfer or credit. An AHB transfer during a core reset is answered with ERROR, and during a fabric reset ``hreadyout`` is low.
+The memory network's port logic must be reset with ``core_rst_n``, so that no fill for a request sent before a core reset arrives after it. The network sends no fill or credit before the 21st ``core_clk`` edge after ``core_rst_n`` rises, since the buffer can drop an earlier fill without returning its credit. An AHB transfer during a core reset is answered with ERROR, and during a fabric reset ``hreadyout`` is low.
 
 Memory network and lanes
 ------------------------

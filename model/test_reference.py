@@ -228,6 +228,27 @@ class Registers(unittest.TestCase):
         self.assertEqual(outcome.registers["PREFETCH_LENGTH[0]"], 0)
 
 
+
+class Prefetch(unittest.TestCase):
+    def prefetched(self, line, column, length, stride):
+        events = [RegisterWrite(0x300, length), RegisterWrite(0x320, stride & 0xFFFFFF), RegisterWrite(0x340, 1),
+                  group(0, load(line, column, 1)), FillAll()]
+        return model(events, prefetch=True).reads()[1:]
+
+    def test_reach_counts_from_the_line_base(self):
+        self.assertEqual(self.prefetched(0x1000, 7, 2, 8), [])
+        self.assertEqual(self.prefetched(0x1000, 0, 2, -8), [0xFFF])
+        self.assertEqual(self.prefetched(0x1000, 7, 2, -8), [0xFFF])
+        self.assertEqual(self.prefetched(0x1000, 7, 3, 40), [0x1000 + 1])
+
+    def test_reach_stops_at_eight_lines(self):
+        self.assertEqual(self.prefetched(0x1000, 3, 101, -64), [0x1000 - n for n in range(1, 9)])
+
+    def test_lines_wrap_at_the_ends_of_the_address_space(self):
+        last = (1 << 34) - 1
+        self.assertEqual(self.prefetched(0, 0, 3, -64), [last, last - 1])
+        self.assertEqual(self.prefetched(last, 5, 3, 64), [0, 1])
+
 class MemoryTrace(unittest.TestCase):
     def setUp(self):
         self.line = in_set(5, 1)

@@ -607,13 +607,12 @@ class ReferenceModel:
         stride = self.prefetch_stride[stream]
         if stride >= 1 << 23:
             stride -= 1 << 24
-        reach = length * stride
-        if reach == 0:
-            return []
+        # the reach counts from the missing line's base address, so the element's column
+        # adds nothing, and a negative product rounds down as the design's arithmetic shift does
+        reach = (length * stride) >> 6
         start = line_of(address)
-        end = line_of(address + reach)
-        step = 1 if stride > 0 else -1
-        count = min(PREFETCH_QUEUE_DEPTH, abs(end - start))
+        step = 1 if reach > 0 else -1
+        count = min(PREFETCH_QUEUE_DEPTH, abs(reach))
         return [(start + step * k) & LINE_MASK for k in range(1, count + 1)]
 
     def _prefetch(self, stream, address):

@@ -263,6 +263,6 @@ The SDCs hold no multicycle path, no clock group and no disabled arc. The only f
      - Both resets are asserted asynchronously and reach only the first stage of their two-flop synchronizers. They have no input delay, and the bound keeps their routes short.
    * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``fabric_clk`` to ``core_clk`` and back
      - top, both modes
-     - The AHB handshake crosses through synchronizers (request, acknowledge and the core's reset state) and through registers held stable around them (address, write data, direction and read data).
+     - The AHB handshake crosses through synchronizers (request and acknowledge) and through registers held stable around them (address, write data, direction, read data and refusal).
 
-The crossing bound is one core period, the longest that the top's limits allow. The core side takes the held address and data at least two core cycles after the request reaches the first stage of its synchronizer, and the fabric side takes the read data at least two fabric cycles after the acknowledge does, so the bound leaves at least one core period of margin.
+The crossing bound is one core period, the longest that the top's limits allow. The core side takes the held address and data at least two core cycles after the request reaches the first stage of its synchronizer, and the fabric side takes the read data and refusal at least two fabric cycles after the acknowledge does, so the bound leaves at least one core period of margin. The fabric side's eight busy cycles after a fabric reset also rest on this bound, since an acknowledge of the request that the reset cleared must have passed its synchronizer by then.

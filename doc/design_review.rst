@@ -135,7 +135,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - 25
      - The initial memory credits and the wait after reset were not stated, so the buffer and the network can each assume the other's count, or lose a first transfer to reset skew.
      - serious
-     - Each channel's count is loaded by its sender at reset with no initial grants, and both sides wait 16 cycles after reset before sending.
+     - Each channel's count is loaded by its sender at reset with no initial grants. The buffer sends nothing, and the network no fill or credit, before the 21st ``core_clk`` edge after ``core_rst_n`` rises.
      - ``test=core_reset``, port rule checks in every run
 
 Floorplan change at RTL freeze

@@ -306,7 +306,7 @@ The registers are reached through the AHB-Lite subordinate port, 32-bit words at
      - ``MERGE_COUNT``
      - RO
      - 0
-     - Loads and stores merged into pending lines
+     - Loads and stores served on lines that were not valid, the one that allocates a line included
    * - 0x20C
      - ``FILL_COUNT``
      - RO

@@ -426,7 +426,7 @@ Scan chains: 24. Bank results arrive as ``bank<b>_lookup_*`` for ``b`` from 0 to
    * - ``event_hit``, ``event_merge``
      - out
      - 3 each
-     - elements in this cycle
+     - elements served in this cycle on valid lines, and on the others
    * - ``event_miss``, ``event_forced``
      - out
      - 2 each
@@ -459,7 +459,9 @@ At the top, a clock gate whose registers spread over more than 150 um (half peri
 
 On the routed top of ``runs/top-reshaped.rst`` the top's own registers are clocked from 390.8 to 959.6 ps at the slow corner (mean 690.1 ps), and the tree, not the branches, sets its hold and port skew misses. With the cuts of the gates' leaves, the balance of register groups and the root delay buffers at the driver (commit 5f3c2ee), the top of ``runs/top-tree-hold.rst`` clocks its registers from 626 to 696 ps after the tree stage in the placement estimate. At global route the writeback places' subtrees came about 80 ps later than that estimate, and hold repair there mends what that leaves. No layout has been routed to its end with them yet.
 
-The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` through a four-phase request and acknowledge handshake. Address, write data and direction are held in registers that no reset clears and that change only while request and acknowledge are both low. The read data returns in a register of the core domain that changes only while the acknowledge is low. The fabric side's acknowledge synchronizer resets to busy, so after a fabric reset the first transfer waits until the core side has dropped its acknowledge. The core side's reset state is synchronized into the fabric domain to answer ERROR during a core reset.
+The AHB subordinate on ``fabric_clk`` reaches the registers on ``core_clk`` through a four-phase request and acknowledge handshake. Address, write data and direction are held in registers that no reset clears and that change only while request and acknowledge are both low. The read data and a refusal bit return in registers of the core domain that change only while the acknowledge is low. Once launched, a transfer ends only with the acknowledge, and it is answered ERROR when the refusal bit is set.
+
+The core side acknowledges a request that it sees during a core reset as refused, without performing it, and the acknowledge stays high until the request falls, also once the reset has ended. A request is therefore either performed and answered OKAY or refused and answered ERROR, however the two resets and the crossing fall. A fabric reset clears the request, which the core side may still acknowledge. Within the crossing bound of one core period, that acknowledge has fallen and passed the fabric side's synchronizer five fabric cycles after the reset clears the request, so the fabric side reads the acknowledge as busy during its reset and for eight fabric cycles after it, and the first transfer after a fabric reset waits that long.
 
 Floorplan
 ---------

@@ -16,6 +16,12 @@ REGISTER_SOURCES := $(COMMON) \
 	$(ROOT)/rtl/vdb_top_event_counters.sv \
 	$(ROOT)/tests/top/tb_registers.sv
 
+HANDSHAKE_SOURCES := $(COMMON) \
+	$(ROOT)/rtl/vdb_ahb_subordinate.sv \
+	$(ROOT)/rtl/vdb_top_registers.sv \
+	$(ROOT)/rtl/vdb_top_stream_table.sv \
+	$(ROOT)/tests/top/tb_handshake.sv
+
 FILL_SOURCES := $(COMMON) \
 	$(ROOT)/rtl/vdb_top_fill_buffer.sv \
 	$(ROOT)/tests/top/tb_fill_buffer.sv
@@ -33,15 +39,23 @@ TOP_SOURCES := $(ROOT)/rtl/vdb_pkg.sv $(ROOT)/rtl/vdb_config_$(REVISION).sv \
 
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all registers fill_buffer pass_issue smoke icarus clean
+.PHONY: all registers handshake fill_buffer pass_issue smoke icarus clean
 
-all: registers fill_buffer pass_issue smoke icarus
+all: registers handshake fill_buffer pass_issue smoke icarus
 
 registers: $(REGISTER_SOURCES)
 	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module tb_registers -Mdir $(BUILD)/registers $(REGISTER_SOURCES)
 	$(BUILD)/registers/Vtb_registers | tee $(BUILD)/registers.log
 	grep -q "^PASS tb_registers" $(BUILD)/registers.log
+
+# the crossing delays are in ns, so this bench sets its time unit
+handshake: $(HANDSHAKE_SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+		--top-module tb_handshake -Mdir $(BUILD)/handshake $(HANDSHAKE_SOURCES)
+	$(BUILD)/handshake/Vtb_handshake | tee $(BUILD)/handshake.log
+	grep -q "^PASS tb_handshake" $(BUILD)/handshake.log
 
 fill_buffer: $(FILL_SOURCES)
 	mkdir -p $(BUILD)

@@ -2645,6 +2645,10 @@ module vdb_tb;
   endtask
 
   task automatic test_core_reset();
+    int sweep_okay;
+    int sweep_error;
+    int sweep_wrong;
+
     background_base = fresh_lines(4096);
     background_on = 1;
     fork
@@ -2688,6 +2692,56 @@ module vdb_tb;
       join
       cycles(QUIET_EDGES + 4);
       expect_register(quota_address(4), QUOTA_RESET);
+    end
+
+    // A write to QUOTA[1] with core_rst_n falling in steps of a tenth of a core cycle, from 9 cycles before
+    // the fabric edge that samples its address phase to 0.9 cycles after it, low for 4 to 7 cycles. An
+    // OKAY write must read back as written and an ERROR write must leave the reset value. Even the latest
+    // fall holds the core side in reset by the first edge at which the write could be performed, so a
+    // write can only take effect after the reset.
+    for (int width = 4; width <= 7; width++) begin
+      sweep_okay = 0;
+      sweep_error = 0;
+      sweep_wrong = 0;
+      for (int step = 0; step < 100; step++) begin
+        logic [31:0] unused;
+        logic [31:0] value;
+        logic [31:0] written;
+        real         offset;
+        bit          error;
+        bit          aborted;
+        offset = -9.0 + 0.1 * real'(step);
+        written = 32'(1000 + step);
+        @(negedge fabric_clk);
+        fork
+          begin
+            repeat (4) @(negedge fabric_clk);
+            ahb_access(1, quota_address(1), written, 3'd2, unused, error, aborted);
+          end
+          begin
+            #((11.25 + offset) * core_period_ns);
+            core_rst_n = 1'b0;
+            #(real'(width) * core_period_ns);
+            core_rst_n = 1'b1;
+          end
+        join
+        cycles(QUIET_EDGES + 4);
+        ahb_read(quota_address(1), value);
+        if (aborted) begin
+          fail($sformatf("write to QUOTA[1] with core_rst_n low %0.1f ns from %0.1f ns not answered",
+                         width * core_period_ns, offset * core_period_ns));
+        end else if (value !== (error ? QUOTA_RESET : written)) begin
+          fail($sformatf("write of %0d to QUOTA[1] answered %s, then reads %0d (core_rst_n low %0.1f ns from %0.1f ns)",
+                         written, error ? "ERROR" : "OKAY", value, width * core_period_ns, offset * core_period_ns));
+          sweep_wrong++;
+        end
+        if (error)
+          sweep_error++;
+        else
+          sweep_okay++;
+      end
+      $display("core_rst_n low %0.1f ns across a write: %0d writes, %0d OKAY, %0d ERROR, %0d not as answered",
+               width * core_period_ns, sweep_okay + sweep_error, sweep_okay, sweep_error, sweep_wrong);
     end
     flush_and_read_back();
   endtask

@@ -2629,7 +2629,7 @@ module vdb_tb;
         expect_register(quota_address(other), QUOTA_RESET);
     expect_register(HIT_ADDRESS, 0);
     expect_register(MISS_ADDRESS, 2);
-    expect_register(MERGE_ADDRESS, 0);
+    expect_register(MERGE_ADDRESS, 2);
     expect_register(FILL_ADDRESS, 2);
     expect_register(WRITEBACK_ADDRESS, 0);
     expect_register(FORCED_ADDRESS, 0);
@@ -2814,6 +2814,9 @@ module vdb_tb;
   // registers
   task automatic test_registers();
     logic [31:0]  value;
+    logic [31:0]  hits;
+    logic [31:0]  merges;
+    longint       start_elements;
     logic [31:0]  configuration;
     logic [33:0]  base;
     snapshot_t    start;
@@ -2910,7 +2913,7 @@ module vdb_tb;
     for (int stream = 0; stream < 8; stream++)
       ahb_write(quota_address(stream), QUOTA_RESET);
 
-    // counters of one miss, four merges and six hits
+    // counters of one miss, five merges and six hits
     clear_counters();
     start = snapshot();
     base = fresh_lines(1024);
@@ -2928,14 +2931,33 @@ module vdb_tb;
     settle();
     expect_register(HIT_ADDRESS, 6);
     expect_register(MISS_ADDRESS, 1);
-    expect_register(MERGE_ADDRESS, 4);
+    expect_register(MERGE_ADDRESS, 5);
     expect_register(FORCED_ADDRESS, 0);
     expect_counters(start, 1);
     expect_register(status_address(1), 1);
 
-    // stall cycles from a burst of misses
+    // counters of a load that allocates its line, then of four loads on one new line
+    clear_counters();
+    base = fresh_lines(1024);
+    send_load(0, at(base, 0));
+    settle();
+    expect_register(HIT_ADDRESS, 0);
+    expect_register(MERGE_ADDRESS, 1);
+    expect_register(MISS_ADDRESS, 1);
+    start_group(0);
+    for (int i = 0; i < 4; i++)
+      add_load(i, at(base + 1, i));
+    send_group();
+    settle();
+    expect_register(HIT_ADDRESS, 0);
+    expect_register(MERGE_ADDRESS, 5);
+    expect_register(MISS_ADDRESS, 2);
+    $display("exact counters checked for a load on a new line and a group of four on another");
+
+    // stall cycles from a burst of misses, with every element served once
     clear_counters();
     start = snapshot();
+    start_elements = elements_accepted;
     base = fresh_lines(2048);
     push_stride(2, at(base, 0), 64, 4 * 150, 0);
     settle();
@@ -2943,6 +2965,13 @@ module vdb_tb;
     $display("%0d stall cycles counted", stall_edges - start.stalls);
     if (stall_edges == start.stalls)
       fail("the miss burst caused no stall, so STALL_COUNT was not exercised");
+    ahb_read(HIT_ADDRESS, hits);
+    ahb_read(MERGE_ADDRESS, merges);
+    $display("miss burst: %0d hits and %0d merges counted for %0d elements", hits, merges,
+             elements_accepted - start_elements);
+    if (longint'(hits) + longint'(merges) != elements_accepted - start_elements)
+      fail($sformatf("HIT_COUNT %0d plus MERGE_COUNT %0d is not the %0d elements served", hits, merges,
+                     elements_accepted - start_elements));
 
     // released and over-quota flags
     base = fresh_lines(1024);

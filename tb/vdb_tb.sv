@@ -3162,6 +3162,25 @@ module vdb_tb;
     settle();
     expect_register(length_address(5), 0, 32'hFFFF);
 
+    // a group that uses up the remaining length is fetched alone
+    line = base + 700;
+    ahb_write(length_address(2), 32'd4);
+    ahb_write(stride_address(2), 32'd64);
+    ahb_write(ENABLE_ADDRESS, 32'h04);
+    mark = request_log.size();
+    start_group(2);
+    for (int i = 0; i < 4; i++)
+      add_load(i, at(line, i));
+    send_group();
+    settle();
+    cycles(60);
+    required.delete();
+    required.push_back(line);
+    check_requests(mark, required, required, "four elements of a length of four");
+    expect_register(length_address(2), 0, 32'hFFFF);
+    $display("four elements of a length of four: line %h requested, with %0d lines after it", line,
+             request_log.size() - mark - 1);
+
     // a stream overtaking its own prefetches
     base = fresh_lines(2048);
     ahb_write(length_address(6), 32'hFFFF);

@@ -2629,7 +2629,7 @@ module vdb_tb;
         expect_register(quota_address(other), QUOTA_RESET);
     expect_register(HIT_ADDRESS, 0);
     expect_register(MISS_ADDRESS, 2);
-    expect_register(MERGE_ADDRESS, 0);
+    expect_register(MERGE_ADDRESS, 2);
     expect_register(FILL_ADDRESS, 2);
     expect_register(WRITEBACK_ADDRESS, 0);
     expect_register(FORCED_ADDRESS, 0);
@@ -2645,6 +2645,10 @@ module vdb_tb;
   endtask
 
   task automatic test_core_reset();
+    int sweep_okay;
+    int sweep_error;
+    int sweep_wrong;
+
     background_base = fresh_lines(4096);
     background_on = 1;
     fork
@@ -2688,6 +2692,56 @@ module vdb_tb;
       join
       cycles(QUIET_EDGES + 4);
       expect_register(quota_address(4), QUOTA_RESET);
+    end
+
+    // A write to QUOTA[1] with core_rst_n falling in steps of a tenth of a core cycle, from 9 cycles before
+    // the fabric edge that samples its address phase to 0.9 cycles after it, low for 4 to 7 cycles. An
+    // OKAY write must read back as written and an ERROR write must leave the reset value. Even the latest
+    // fall holds the core side in reset by the first edge at which the write could be performed, so a
+    // write can only take effect after the reset.
+    for (int width = 4; width <= 7; width++) begin
+      sweep_okay = 0;
+      sweep_error = 0;
+      sweep_wrong = 0;
+      for (int step = 0; step < 100; step++) begin
+        logic [31:0] unused;
+        logic [31:0] value;
+        logic [31:0] written;
+        real         offset;
+        bit          error;
+        bit          aborted;
+        offset = -9.0 + 0.1 * real'(step);
+        written = 32'(1000 + step);
+        @(negedge fabric_clk);
+        fork
+          begin
+            repeat (4) @(negedge fabric_clk);
+            ahb_access(1, quota_address(1), written, 3'd2, unused, error, aborted);
+          end
+          begin
+            #((11.25 + offset) * core_period_ns);
+            core_rst_n = 1'b0;
+            #(real'(width) * core_period_ns);
+            core_rst_n = 1'b1;
+          end
+        join
+        cycles(QUIET_EDGES + 4);
+        ahb_read(quota_address(1), value);
+        if (aborted) begin
+          fail($sformatf("write to QUOTA[1] with core_rst_n low %0.1f ns from %0.1f ns not answered",
+                         width * core_period_ns, offset * core_period_ns));
+        end else if (value !== (error ? QUOTA_RESET : written)) begin
+          fail($sformatf("write of %0d to QUOTA[1] answered %s, then reads %0d (core_rst_n low %0.1f ns from %0.1f ns)",
+                         written, error ? "ERROR" : "OKAY", value, width * core_period_ns, offset * core_period_ns));
+          sweep_wrong++;
+        end
+        if (error)
+          sweep_error++;
+        else
+          sweep_okay++;
+      end
+      $display("core_rst_n low %0.1f ns across a write: %0d writes, %0d OKAY, %0d ERROR, %0d not as answered",
+               width * core_period_ns, sweep_okay + sweep_error, sweep_okay, sweep_error, sweep_wrong);
     end
     flush_and_read_back();
   endtask
@@ -2760,6 +2814,9 @@ module vdb_tb;
   // registers
   task automatic test_registers();
     logic [31:0]  value;
+    logic [31:0]  hits;
+    logic [31:0]  merges;
+    longint       start_elements;
     logic [31:0]  configuration;
     logic [33:0]  base;
     snapshot_t    start;
@@ -2856,7 +2913,7 @@ module vdb_tb;
     for (int stream = 0; stream < 8; stream++)
       ahb_write(quota_address(stream), QUOTA_RESET);
 
-    // counters of one miss, four merges and six hits
+    // counters of one miss, five merges and six hits
     clear_counters();
     start = snapshot();
     base = fresh_lines(1024);
@@ -2874,14 +2931,33 @@ module vdb_tb;
     settle();
     expect_register(HIT_ADDRESS, 6);
     expect_register(MISS_ADDRESS, 1);
-    expect_register(MERGE_ADDRESS, 4);
+    expect_register(MERGE_ADDRESS, 5);
     expect_register(FORCED_ADDRESS, 0);
     expect_counters(start, 1);
     expect_register(status_address(1), 1);
 
-    // stall cycles from a burst of misses
+    // counters of a load that allocates its line, then of four loads on one new line
+    clear_counters();
+    base = fresh_lines(1024);
+    send_load(0, at(base, 0));
+    settle();
+    expect_register(HIT_ADDRESS, 0);
+    expect_register(MERGE_ADDRESS, 1);
+    expect_register(MISS_ADDRESS, 1);
+    start_group(0);
+    for (int i = 0; i < 4; i++)
+      add_load(i, at(base + 1, i));
+    send_group();
+    settle();
+    expect_register(HIT_ADDRESS, 0);
+    expect_register(MERGE_ADDRESS, 5);
+    expect_register(MISS_ADDRESS, 2);
+    $display("exact counters checked for a load on a new line and a group of four on another");
+
+    // stall cycles from a burst of misses, with every element served once
     clear_counters();
     start = snapshot();
+    start_elements = elements_accepted;
     base = fresh_lines(2048);
     push_stride(2, at(base, 0), 64, 4 * 150, 0);
     settle();
@@ -2889,6 +2965,13 @@ module vdb_tb;
     $display("%0d stall cycles counted", stall_edges - start.stalls);
     if (stall_edges == start.stalls)
       fail("the miss burst caused no stall, so STALL_COUNT was not exercised");
+    ahb_read(HIT_ADDRESS, hits);
+    ahb_read(MERGE_ADDRESS, merges);
+    $display("miss burst: %0d hits and %0d merges counted for %0d elements", hits, merges,
+             elements_accepted - start_elements);
+    if (longint'(hits) + longint'(merges) != elements_accepted - start_elements)
+      fail($sformatf("HIT_COUNT %0d plus MERGE_COUNT %0d is not the %0d elements served", hits, merges,
+                     elements_accepted - start_elements));
 
     // released and over-quota flags
     base = fresh_lines(1024);
@@ -3078,6 +3161,25 @@ module vdb_tb;
     push_stride(5, at(line, 4), 8, 24, 0);
     settle();
     expect_register(length_address(5), 0, 32'hFFFF);
+
+    // a group that uses up the remaining length is fetched alone
+    line = base + 700;
+    ahb_write(length_address(2), 32'd4);
+    ahb_write(stride_address(2), 32'd64);
+    ahb_write(ENABLE_ADDRESS, 32'h04);
+    mark = request_log.size();
+    start_group(2);
+    for (int i = 0; i < 4; i++)
+      add_load(i, at(line, i));
+    send_group();
+    settle();
+    cycles(60);
+    required.delete();
+    required.push_back(line);
+    check_requests(mark, required, required, "four elements of a length of four");
+    expect_register(length_address(2), 0, 32'hFFFF);
+    $display("four elements of a length of four: line %h requested, with %0d lines after it", line,
+             request_log.size() - mark - 1);
 
     // a stream overtaking its own prefetches
     base = fresh_lines(2048);

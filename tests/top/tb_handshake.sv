@@ -77,7 +77,7 @@ module tb_handshake;
     // domain crossing
     // Every wire between the two sides is in this block. Each single-bit wire passes through its own delay,
     // set per case, because a zero-delay simulation hides the order in which the two sides see a reset. The
-    // buses are held stable by the handshake and cross without delay.
+    // buses and the refusal are held stable by the handshake and cross without delay.
     real request_delay = 0.0;
     real acknowledge_delay = 0.0;
 
@@ -93,8 +93,8 @@ module tb_handshake;
     logic        acknowledge_fabric;
     logic [31:0] read_data_core;
     logic [31:0] read_data_fabric;
-    logic        enabled_core;
-    logic        enabled_fabric;
+    logic        refused_core;
+    logic        refused_fabric;
 
     assign #(request_delay) request_core = request_fabric;
     assign address_core = address_fabric;
@@ -102,7 +102,7 @@ module tb_handshake;
     assign data_core = data_fabric;
 
     assign #(acknowledge_delay) acknowledge_fabric = acknowledge_core;
-    assign #(acknowledge_delay) enabled_fabric = enabled_core;
+    assign refused_fabric = refused_core;
     assign read_data_fabric = read_data_core;
 
     vdb_ahb_subordinate ahb_subordinate (
@@ -124,7 +124,7 @@ module tb_handshake;
         .access_data        (data_fabric),
         .access_acknowledge (acknowledge_fabric),
         .access_read_data   (read_data_fabric),
-        .access_enabled     (enabled_fabric)
+        .access_refused     (refused_fabric)
     );
 
     vdb_top_registers registers (
@@ -136,7 +136,7 @@ module tb_handshake;
         .access_data            (data_core),
         .access_acknowledge     (acknowledge_core),
         .access_read_data       (read_data_core),
-        .access_enabled         (enabled_core),
+        .access_refused         (refused_core),
         .counters_clear         (counters_clear),
         .quota_write            (quota_write),
         .length_write           (length_write),

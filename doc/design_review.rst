@@ -55,8 +55,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - 9
      - A fabric reset in the middle of an AHB write clears the held address and data while the core side already holds the synchronized request, so a core register takes zero or a mix.
      - serious
-     - The held address, data and direction have no reset and change only while request and acknowledge are low. The fabric side's acknowledge synchronizer resets to busy.
-     - ``test=fabric_reset``
+     - The held address, data and direction have no reset and change only while request and acknowledge are low. The acknowledge reads busy during a fabric reset and for eight fabric cycles after it, and the core side refuses a request that it sees during its own reset, so every transfer is answered as it was performed.
+     - ``test=fabric_reset``, ``test=core_reset`` (write sweep across the core reset), and the register crossing bench ``tests/top/tb_handshake.sv`` with 0 to 150 ps on the crossing wires
    * - 10
      - With registers on both sides of every boundary, a hit reaches the lane at edge 9, over the bound of 8.
      - serious

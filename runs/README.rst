@@ -418,6 +418,47 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - 60.2%
      - 122.80 x 122.85
 
+   * - ``vdb_line_bank``
+     - base, rebuilt from an empty build folder (flow of 8f36c1c)
+     - final
+     - -50.3
+     - -5,296
+     - -11.7
+     - n/a
+     - 5
+     - 52.9%
+     - 102.82 x 181.71
+   * - ``vdb_miss_tracker``
+     - base, mended RTL of 8f36c1c
+     - global route
+     - -46.7
+     - -24,394
+     - -20.9
+     - 0
+     - n/a
+     - n/a
+     - 122.80 x 122.85
+   * - ``vdb_miss_tracker``
+     - prefetch, mended RTL of 8f36c1c
+     - global route
+     - -62.2
+     - -46,170
+     - -14.0
+     - 0
+     - n/a
+     - n/a
+     - 122.80 x 122.85
+   * - ``vdb_top``
+     - base, mended RTL of 8f36c1c, on the partitions' tree views
+     - global route
+     - -133.1
+     - -2,286
+     - +6.0
+     - 0
+     - n/a
+     - n/a
+     - 618.62 x 316.71
+
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
 Records:
@@ -462,5 +503,6 @@ Records:
 - ``top-base-signoff.rst``: every level rebuilt again with the same figures, a stopped trial of more routing iterations on the tracker, and the top's whole sign-off run, target script, scan shift simulation and flat timing
 - ``line-bank-closure.rst``: the line bank's SRAM clock offsets, hold repair with a setup margin and single-load pads, and its whole sign-off run
 - ``tracker-closure.rst``: the tracker's entry gates on their leaves, delayed to their registers, useful skew per leaf and repair with margins, judged at the tree and global route in both revisions
+- ``rtl-mends-handshake-counters.rst``: the mends of the register handshake, MERGE_COUNT and the prefetch reach with their tests, the line bank rebuilt from an empty build folder, and the tracker and the top on the mended RTL to global route
 
 Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

@@ -42,3 +42,41 @@ The runs below are ``make bench`` at both revisions, ``make -C tests/top handsha
      - line M alone
 
 With the mended RTL ``signoff run --only lock,design,bench,coverage,mutants`` of the base top passes its bench (16 items) and coverage (4 items).
+
+Layouts
+-------
+
+The build folder was empty, and every stage below was run by make from the committed files (``make final-LEVEL abstract-LEVEL``), with the line bank on 5 threads, the base tracker on 6, the prefetch tracker on 4 and the top on 4, all at once. The line bank's RTL is unchanged, and its rebuild repeated the layout of ``line-bank-closure.rst``: the same router markers in each of the sixteen iterations (23,720, 7,265, 6,326, 851, 394, 230, 178, 170, 161, 89, 60, 60, 17, 17, 5, 5) and the same final extraction (setup -50.3 ps, TNS -5.30 ns, hold +15.7 ps slow and -11.7 ps fast). Its route stage took 14,328 s on a machine loaded with the other runs, against 7,612 s on 4 threads alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Setup WNS, TNS (slow)
+     - Hold WNS slow, fast
+     - Note
+   * - ``vdb_miss_tracker`` base
+     - global route, repaired
+     - -46.7 ps, -24.4 ns
+     - -17.8, -20.9 ps
+     - as in ``tracker-closure.rst``; detailed route had left 39,950 and 11,281 markers after two iterations when the round stopped
+   * - ``vdb_miss_tracker`` prefetch
+     - global route, repaired
+     - -62.2 ps, -46.2 ns
+     - -8.9, -14.0 ps
+     - -59.1 ps after the tree; the last round's flow read -99.4 and -113.4 ps, a difference not traced; stopped in its first detailed iteration
+   * - ``vdb_top`` base, on the partitions' tree views
+     - after the tree
+     - -44.1 ps, -0.44 ns
+     - +6.0, +6.0 ps
+     - 30,314 cells after synthesis, +20.7 ps after placement
+   * - ``vdb_top`` base, on the partitions' tree views
+     - global route, repaired
+     - -133.1 ps, -2.29 ns
+     - +6.1, +6.0 ps
+     - 851 hold endpoints given 798 buffers
+
+The top's worst paths at global route end at the writeback places' clock gate enables. The worst starts at ``u_line_bank_0/victim_valid``, whose tree view gives 422.5 ps from the clock pin, and crosses the strip to ``writeback_buffer.places[2]`` through an OR4 and a buffer with 122.5 ps of wire delay. The tree view carries placement parasitics. At global route on the final views, the last round's top was led by other paths (``u_line_bank_3/lookup_line[7]`` and the core reset, -94.6 ps, ``top-tree-hold.rst``), and the two tops were not compared path by path. The tracker's and the top's detailed routes, final stages and sign-off were not reached in this round.
+
+Pictures: ``pictures/vdb_line_bank_empty_rebuild_routed.png`` (the rebuilt line bank's final layout) and ``pictures/vdb_top_base_mended_placed.png`` (the top placed on the tree views).

@@ -2,11 +2,11 @@
 
 Quelimane-VDB is the vector data buffer between the four element lanes of one vector core and the HBM memory network. It holds 64 KB as four ways of 256 lines of 64 bytes, merges element requests into lines whose fill is pending, and talks to memory over a credit-based port. This repository takes it from SystemVerilog to GDS in ASAP7 at 1.0 GHz as three hardened levels: the miss tracker `vdb_miss_tracker`, the line bank `vdb_line_bank` placed four times, and the top `vdb_top`. Two RTL revisions build from one checkout: `base`, and `prefetch` with vector-length prefetch.
 
-![vdb_top placed](runs/pictures/vdb_top_base_reshaped_placed.png)
+![vdb_top placed](runs/pictures/vdb_top_base_mended_placed.png)
 
-The base top as placed at the reshaped outline (`runs/top-reshaped.rst`): the four line banks and the tracker in one row, and the top's own cells in the strip above them.
+The base top of the mended RTL as placed on the partitions' tree views (`runs/rtl-mends-handshake-counters.rst`): the four line banks and the tracker in one row, and the top's own cells in the strip above them.
 
-**The design is not signed off.** The CI trial of commit 1fb0a7a on a clean clone with an empty HOME passed all 14 jobs in 19 min 10 s. Every level of the base revision has a GDS at the reshaped outline. The line bank's figures below come from its layout built by the flow of commit 1434759 (`runs/line-bank-closure.rst`), and the tracker's and the top's from the layouts built by the flow of commit 9775089 (`runs/tracker-routability.rst`, `runs/top-reshaped.rst`), each with `signoff run --record` on it, all on this machine's build folders. Later commits changed the tracker's and the top's clock trees and repair (`runs/tracker-closure.rst`, `runs/top-tree-hold.rst`), judged so far at the tree stage and global route only, and the shared flow scripts, so a clean `make` rebuilds every level from the start. The prefetch revision has not been routed.
+**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. The build folder was empty at the start of this round, and every level was rebuilt by make from the committed files. The line bank's layout of this round repeated that of commit 1434759 iteration by iteration, and its `signoff run --record` gives the same figures (`runs/line-bank-closure.rst`, `runs/rtl-mends-handshake-counters.rst`). The tracker and the top were not routed on the mended RTL, so their sign-off figures below still come from the layouts of commit 9775089 (`runs/tracker-routability.rst`, `runs/top-reshaped.rst`), built from the RTL before the mends. The prefetch revision has not been routed. The last CI trial on a clean clone with an empty HOME was of commit 1fb0a7a (all 14 jobs in 19 min 10 s); CI now has a fifteenth job, the register crossing bench.
 
 | Target | Specification | Measured (base) | Run |
 |---|---|---|---|
@@ -20,29 +20,37 @@ The base top as placed at the reshaped outline (`runs/top-reshaped.rst`): the fo
 | Static IR drop | partitions 1.5% alone, top 3% in all | line bank 0.76%, tracker 0.26%; top 2.21% on VDD (15.5 mV, inside `u_line_bank_0`) and 2.08% on VSS | `signoff run` |
 | Miss throughput, unit-stride loads that all miss | at least 2.8 elements a cycle | 2.900 (both revisions) | `test=workload` |
 | Hit throughput / hit latency | 0.99 groups a cycle / at most 8 cycles | 1.000 / 7 | `test=workload` |
-| Testbench | every run passes, 12 runs under 40 s | 12 of 12 at both revisions, about 11 s | `make bench`, CI |
-| Coverage | 90% of lines and branches | top 100% and 99.0% | `signoff run --only coverage`, CI |
-| Mutants | 26 of 30 and 14 of 20 caught | line bank 29/30 and 20/20; tracker 27/30 and 19/20; top 29/30 and 18/20 | `signoff run --only mutants` |
+| Testbench | every run passes, 12 runs under 40 s | 12 of 12 at both revisions, 16 to 20 s on this machine while layouts ran; the register crossing bench passes | `make bench`, `make -C tests/top handshake`, CI |
+| Coverage | 90% of lines and branches | top 100% and 99.0% (RTL of 8f36c1c) | `signoff run --only coverage`, CI |
+| Mutants | 26 of 30 and 14 of 20 caught | line bank 29/30 and 20/20; tracker 27/30 and 19/20; top 29/30 and 18/20 (tracker and top on the RTL of 8f36c1c) | `signoff run --only mutants` |
 | SLVT share | at most 25% | line bank 12.3%, tracker 10.2% | target scripts |
 | Scan chains | at most 500 flops a chain | shift simulation passes through all chains of the line bank (4,665 flops) and tracker (8,025) | `make scan-sim-LEVEL` |
 
 ## Status
 
-The RTL is frozen at commit 453b7a0; a later change to `rtl/` needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 453b7a0. The mends of commit 8f36c1c are its only change since, each for a test that failed on the frozen RTL.
 
 Closed in this round:
-- Line bank: the tag SRAMs are clocked before the registers' mean and the data SRAMs about 30 ps after it, and hold repair keeps a setup margin, so that the SRAMs' input windows can be met. Sign-off now ends SIGNOFF OPEN with 24 passed (was FAIL): setup -50.5 ps (was -72.7 ps), hold met at the slow and typical corners and -11.9 ps fast (was -23.7, -40.3 and -51.0 ps), 5 router markers after sixteen iterations (`runs/line-bank-closure.rst`).
-- Top's tree: leaves below clock gates are cut like the register tree's, every group of registers is brought up to the latest group, and the root delay buffers stand at the net's driver. After the tree stage the top's registers span 626 to 696 ps, against 613 to 758 ps, and the 374.6 ps clock slew leaf is cut (`runs/top-tree-hold.rst`).
-- Hold repair that splits drivers: a hold miss whose driver also feeds setup-critical paths gets a buffer of its own, and the top repairs hold at global route again. On the new top the tree stage ends at setup -7.4 ps and hold -9.0 and +2.7 ps (was -48.3, -67.7 and -56.6 ps), and a trial of the global route stage ended at hold +6.0 and +4.4 ps after 25 minutes of hold repair. The top's SDC sets Liberty's slew limit on the design, which the partitions' views leave off their pins.
-- Top routing: the band without rows along the partitions' pins is 10.8 um, and the route runs eight iterations. On the new placement global route demand fell by 9%, and its eight detailed iterations fell from 52,650 to 385 markers (the old top's two had left 71,492 and 35,996). That run did not yet repair hold at global route, and its final stage and sign-off were not run.
-- Tracker: its entry gates drive their leaf buffers and are delayed to their registers, with useful skew per leaf inside the port skew limit. At global route setup is -46.7 ps against -140.6 ps and hold -17.1 ps against -44.7 ps (`runs/tracker-closure.rst`).
-- `make signoff` runs the whole sign-off of both revisions from an empty build folder, and `doc/integration.rst` is the integration team's reference.
+- Register handshake across a fabric reset: a reset of one or two fabric cycles cut a request that the core side then answered late, and that answer completed the next transfer, so reads returned the previous access's data with OKAY. The acknowledge now reads busy during a fabric reset and for eight fabric cycles after it. The register crossing bench (`tests/top/tb_handshake.sv`, new in CI) puts 0 to 150 ps on the crossing wires: on the frozen RTL 52 to 156 of 1,800 cases each gave a wrong answer, on the mended RTL none.
+- Register handshake across a core reset: a write launched on the fabric side's stale copy of the core's enable was performed and then answered ERROR. The core side now acknowledges a request seen during its reset as refused and never performs it, and the fabric side answers from that acknowledge alone. `test=core_reset` sweeps the reset over 400 writes: 60 were answered ERROR with effect on the frozen RTL, none on the mended RTL.
+- MERGE_COUNT now counts the element that allocates a line and the later elements on it, so HIT_COUNT plus MERGE_COUNT equals the elements served (`test=registers`: 1 and then 5 for the report's groups, where the frozen RTL gave 0 and 0).
+- Prefetch reach: the pass now takes the remaining length after its own group's elements, so four elements that use up a length of four fetch their own line alone (`test=prefetch`; the frozen RTL fetched four lines more).
+- Documents: the interface's prefetch start, reach, address wrap and enable, the fill credit, the network's reset limit (no fill or credit before the 21st `core_clk` edge after `core_rst_n` rises) and the unlisted bits of registers; the model notes' prefetch retry and `lane_req_ready` rules; the specification's handshake. The reference model now measures the prefetch reach from the missing line's base address, as the design does.
+- Bench, coverage and mutants on the mended RTL: 12 of 12 runs at both revisions, top coverage 100% of lines and 99.0% of branches, mutants 29 of 30 and 18 of 20 at the top and 27 of 30 and 19 of 20 at the tracker, with the same survivors as before: at the top the read slot's clock gate, the subordinate's held address and the head fill's sent flag (numbers 13, 102 and 105), at the tracker 2, 17, 23 and 91 (`signoff run --only lock,design,bench,coverage,mutants` of each level).
+- A clean rebuild: the line bank was built by make from an empty build folder on the committed files and came out identical to its layout of commit 1434759, with 5 markers after sixteen iterations and sign-off at SIGNOFF OPEN with 24 passed (setup -50.5 ps, output setup -29.6 ps, hold -11.9 ps fast, 64 slew pins, 3 LVS shorts).
 
-Open (each also in `signoff/pending`):
-- Line bank: setup -50.5 ps, through hold cells on `element_write[1]`'s input net that both repairs inserted with too small a margin for the routed delay; output setup -29.6 ps on the `lookup_hit` outputs; hold -11.9 ps fast at `tags[0]`; 64 slew pins behind the small hold cells; 5 markers and 3 LVS shorts at the power grid's via stacks under the pins.
-- Tracker: not routed with the new tree. The bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay on those paths meets both within the present split of the boundary budget between the tracker and the top; prefetch at global route -113.4 ps on the tag gates' enables. Its sign-off figures are still those of `runs/tracker-routability.rst`.
-- Top: not routed with the new tree. Its sign-off figures are still those of `runs/top-reshaped.rst` (SIGNOFF FAIL, 21 passed). At global route the writeback places' subtrees come about 80 ps later than the tree's estimate, and setup is led by `u_line_bank_3/lookup_line[7]` and the core reset into `u_line_bank_3` (-94.6 ps). Its route ended eight iterations at 385 markers, still falling; its DRC, LVS and flat timing are not known.
-- Bench: eight mutants survive (line bank 27, tracker 2, 17, 23 and 91, top 14, 102 and 105), four of them argued equivalent at the ports and the others visible only inside the design or in cycle counts that the documents do not bound (`tb/README.rst`).
+Measured at the flow's stages on the mended RTL, not signed off:
+- Tracker, base: at global route setup -46.7 ps (TNS -24.4 ns) and hold -17.8 ps slow and -20.9 ps fast, as in `runs/tracker-closure.rst`. Its first detailed iteration left 39,950 markers after 70 minutes on 6 threads; the route had not ended when this round stopped.
+- Tracker, prefetch: after the tree setup -59.1 ps, at global route -62.2 ps (TNS -46.2 ns), hold -8.9 ps slow and -14.0 ps fast. The last round's flow read -99.4 and -113.4 ps at these stages; the difference was not traced. Its detailed route was stopped in its first iteration to give the base tracker the cores.
+- Top, base, on the line bank's and the tracker's tree views (`ABSTRACT_SOURCE=cts`): 30,314 cells after synthesis, setup +20.7 ps after placement, and after the tree setup -44.1 ps (TNS -0.44 ns) with hold +6.0 ps at both corners after the hold split. At global route, repaired, setup -133.1 ps (TNS -2.29 ns) and hold +6.1 and +6.0 ps, led by `u_line_bank_0/victim_valid` into the writeback places' clock gate enables across the strip (`runs/rtl-mends-handshake-counters.rst`). The tree views carry placement parasitics, so these figures are not those of a top on the final views.
+
+Open (each also in `signoff/pending`, with the figures of the layouts named there):
+- Tracker and top: not routed on the mended RTL, so neither has a layout or sign-off of this RTL. The tracker's base route takes about four hours on this machine and the top's about five after it, which did not fit one session beside the line bank's rebuild.
+- Line bank: setup -50.5 ps through hold cells on `element_write[1]`'s input net; output setup -29.6 ps on the `lookup_hit` outputs; hold -11.9 ps fast at `tags[0]`; 64 slew pins behind the small hold cells; 5 markers and 3 LVS shorts at the power grid's via stacks under the pins (`runs/line-bank-closure.rst`).
+- Tracker: the bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay meets both within the present split of the boundary budget between the tracker and the top (`runs/tracker-closure.rst`).
+- Top: at global route on the last round's RTL, the writeback places' subtrees came about 80 ps later than the tree's estimate, and setup was led by `u_line_bank_3/lookup_line[7]` and the core reset into `u_line_bank_3` (-94.6 ps, `runs/top-tree-hold.rst`).
+- Bench: eight mutants survive (line bank 27, tracker 2, 17, 23 and 91, top 13, 102 and 105), argued equivalent at the ports or visible only inside the design or in cycle counts that the documents do not bound (`tb/README.rst`). The unit bench of stage G (`tests/top/tb_pass_issue.sv`) fails against its stale reference copy, with and without the mends, and stays out of CI.
+- The ECO stage (`flow/eco.tcl`, `make eco-LEVEL`) is no part of these layouts; it was last run at commit 41652b0 (`runs/line-bank-eco-trial.rst`).
 - The prefetch revision through routing, and release 1.0.
 
 ## Building
@@ -52,6 +60,7 @@ The tools needed are the installed `signoff` command (the project's sign-off), Y
 | Command | Result |
 |---|---|
 | `make bench REVISION=base` | The testbench's twelve runs |
+| `make -C tests/top handshake` | The register crossing bench, with delays on the crossing wires |
 | `make final-vdb_line_bank`, `final-vdb_miss_tracker`, `final-vdb_top` | A level to GDS (with `REVISION=prefetch` for the tracker and top); `make abstract-LEVEL` writes a partition's views |
 | `make scan-sim-LEVEL`, `xprop-LEVEL`, `targets-LEVEL`, `flat-timing`, `marker-map-LEVEL`, `compare-revisions` | The project's own checks (`mk/checks.mk`) |
 | `make handoff-LEVEL` | The hand-off views of a level (`doc/integration.rst`) |
@@ -59,7 +68,7 @@ The tools needed are the installed `signoff` command (the project's sign-off), Y
 | `make signoff` | Both revisions from an empty build folder: every level to GDS with its views, `signoff run --record` of each level, the own checks and the hand-off views, one run at a time (`NUM_THREADS=8` and `signoff -j 8` unless `NUM_THREADS` or `SIGNOFF_JOBS` is set). It fails when any step fails, after running the rest, and lists the failed steps at the end. It takes about a day. |
 | `.ci/run` | The CI run |
 
-On this machine (15 cores, 47 GB and a 64 GB swap file for the top's LVS) a rebuild takes about 55 minutes for the line bank and 4 hours for the tracker, each with eight routing iterations. The top's two iterations took 3.3 hours in all (`runs/top-reshaped.rst`), and the eight that the flow now allows are expected to bring it to about 5 hours, though they have not been run. The top's sign-off takes about 70 minutes and a partition's about 50. The prefetch levels have not been routed, and are taken to need the same times as the base ones, so `make signoff` runs for about 24 hours. Build output goes to `build/`, which is never committed.
+On this machine (15 cores, 47 GB and a 64 GB swap file for the top's LVS) the line bank's rebuild with sixteen routing iterations took 4.5 hours beside the other levels' runs (its route stage 14,328 s on 5 threads, 7,612 s on 4 threads alone), and the tracker's takes about 4 hours alone. The top's eight iterations took 3.2 hours of detailed routing on 5 threads (`runs/top-tree-hold.rst`), about 5 hours in all. The top's sign-off takes about 70 minutes and a partition's about 50. The prefetch levels have not been routed, and are taken to need the same times as the base ones, so `make signoff` runs for about 24 hours. Build output goes to `build/`, which is never committed.
 
 ## Layout of the repository
 

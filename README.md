@@ -6,7 +6,7 @@ Quelimane-VDB is the vector data buffer between the four element lanes of one ve
 
 The base top of the mended RTL as placed on the partitions' tree views (`runs/rtl-mends-handshake-counters.rst`): the four line banks and the tracker in one row, and the top's own cells in the strip above them.
 
-**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. The build folder was empty at the start of this round, and every level was rebuilt by make from the committed files. The line bank's layout of this round repeated that of commit 1434759 iteration by iteration, and its `signoff run --record` gives the same figures (`runs/line-bank-closure.rst`, `runs/rtl-mends-handshake-counters.rst`). The tracker and the top were not routed on the mended RTL, so their sign-off figures below still come from the layouts of commit 9775089 (`runs/tracker-routability.rst`, `runs/top-reshaped.rst`), built from the RTL before the mends. The prefetch revision has not been routed. The last CI trial on a clean clone with an empty HOME was of commit 1fb0a7a (all 14 jobs in 19 min 10 s); CI now has a fifteenth job, the register crossing bench.
+**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. The build folder was empty at the start of this round, and every level was rebuilt by make from the committed files. The line bank's layout of this round repeated that of commit 1434759 iteration by iteration, and its `signoff run --record` gives the same figures (`runs/line-bank-closure.rst`, `runs/rtl-mends-handshake-counters.rst`). The tracker and the top were not routed on the mended RTL, so their sign-off figures below still come from the layouts of commit 9775089 (`runs/tracker-routability.rst`, `runs/top-reshaped.rst`), built from the RTL before the mends. The prefetch revision has not been routed. The CI trial of commit af8d007 on a clean clone with an empty HOME passed all 15 jobs, the register crossing bench among them, in 27 min 3 s (the trial of 1fb0a7a took 19 min 10 s for 14 jobs).
 
 | Target | Specification | Measured (base) | Run |
 |---|---|---|---|

@@ -2,7 +2,8 @@ module vdb_tb;
 
   // reset timing as seen from the ports
   localparam int SYNC_EDGES = 3;
-  localparam int QUIET_EDGES = 18;
+  localparam int QUIET_EDGES = 20;
+  localparam int NETWORK_FIRST_EDGE = 21;
   localparam int LATENCY_LIMIT = 8;
   localparam longint NEVER = 64'sd1 << 40;
 
@@ -400,8 +401,16 @@ module vdb_tb;
     return core_rst_n && core_was_reset && core_since_release <= QUIET_EDGES;
   endfunction
 
+  // A value driven at an edge is seen at the next one, so the network drives from the edge before its first.
   function automatic bit network_may_drive();
-    return core_rst_n && core_was_reset && core_since_release >= QUIET_EDGES;
+    return core_rst_n && core_was_reset && core_since_release >= NETWORK_FIRST_EDGE - 1;
+  endfunction
+
+  // Only the edge after core_rst_n falls can still see a transfer driven before the fall.
+  function automatic bit network_silent();
+    if (!core_rst_n)
+      return core_low_edges > 1;
+    return core_since_release < NETWORK_FIRST_EDGE;
   endfunction
 
   // Outputs are judged only once the first reset has acted, because until then they carry the registers'
@@ -568,6 +577,24 @@ module vdb_tb;
       if (mem_fill_credit === 1'b1)
         fail("mem_fill_credit high during core reset or the quiet cycles after it");
     end
+  endtask
+
+  // port rules on the network side
+  task automatic check_network_inputs();
+    string window;
+    if (!network_silent())
+      return;
+    if (core_rst_n)
+      window = $sformatf("at edge %0d after core_rst_n rose, before edge %0d", core_since_release,
+                         NETWORK_FIRST_EDGE);
+    else
+      window = "during core reset";
+    if (mem_fill_valid)
+      fail($sformatf("bench network sent a fill %s", window));
+    if (mem_req_credit)
+      fail($sformatf("bench network sent a request credit %s", window));
+    if (mem_wb_credit)
+      fail($sformatf("bench network sent a writeback credit %s", window));
   endtask
 
   // response monitor
@@ -918,6 +945,7 @@ module vdb_tb;
     end
 
     check_core_outputs();
+    check_network_inputs();
     monitor_responses();
     memory_edge();
     lane_edge();
@@ -2574,6 +2602,7 @@ module vdb_tb;
     int          stream;
     int          waited;
     longint      fall_edge;
+    longint      rise_edge;
 
     waited = 0;
     while (outstanding_loads == 0 && waited < 300) begin
@@ -2606,8 +2635,13 @@ module vdb_tb;
       @(posedge core_clk);
     first_ready_edge = -1;
     first_accept_edge = -1;
+
+    // a stray fill waits for the first edge the network is allowed
+    stray_taken_edge[63] = -1;
+    unknown_fills.push_back(63);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    rise_edge = core_edge;
 
     // an ahb write at the release takes effect or gets ERROR, nothing between
     ahb_access(1, quota_address(2), 32'h3C, 3'd2, unused, release_write_error, aborted);
@@ -2620,6 +2654,11 @@ module vdb_tb;
       fail("no group accepted after the core reset");
     else if (first_accept_edge != first_ready_edge)
       fail("the group offered at the release was not taken at the first edge with lane_req_ready high");
+    if (stray_taken_edge[63] < 0)
+      fail("stray fill queued during the core reset was not sent");
+    else if (stray_taken_edge[63] != rise_edge + NETWORK_FIRST_EDGE)
+      fail($sformatf("stray fill after the core reset sent at edge %0d after the release, not at edge %0d",
+                     stray_taken_edge[63] - rise_edge, NETWORK_FIRST_EDGE));
     settle();
 
     // state after the reset
@@ -2633,7 +2672,7 @@ module vdb_tb;
     expect_register(FILL_ADDRESS, 2);
     expect_register(WRITEBACK_ADDRESS, 0);
     expect_register(FORCED_ADDRESS, 0);
-    expect_register(DROPPED_ADDRESS, 0);
+    expect_register(DROPPED_ADDRESS, 1);
     for (int other = 0; other < 8; other++) begin
       expect_register(status_address(other), other == stream ? 2 : 0);
       expect_register(LENGTH_ADDRESS + 12'(4 * other), 0);

@@ -458,6 +458,16 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - n/a
      - 618.62 x 316.71
+   * - ``vdb_top``
+     - prefetch, mended RTL of 8f36c1c, on the partitions' tree views
+     - global route
+     - -217.4
+     - -44,962
+     - -6.6
+     - 0
+     - n/a
+     - n/a
+     - 618.62 x 316.71
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -504,5 +514,6 @@ Records:
 - ``line-bank-closure.rst``: the line bank's SRAM clock offsets, hold repair with a setup margin and single-load pads, and its whole sign-off run
 - ``tracker-closure.rst``: the tracker's entry gates on their leaves, delayed to their registers, useful skew per leaf and repair with margins, judged at the tree and global route in both revisions
 - ``rtl-mends-handshake-counters.rst``: the mends of the register handshake, MERGE_COUNT and the prefetch reach with their tests, the line bank rebuilt from an empty build folder, and the tracker and the top on the mended RTL to global route
+- ``mended-rtl-routing.rst``: three detailed routes side by side on the mended RTL, the base tracker routed on, and the prefetch top to global route, led by the prefetch line compare into the lookup bus
 
 Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

@@ -6,7 +6,7 @@ The RTL of commit 8f36c1c was taken on from the databases that the last round sa
 Routing load
 ------------
 
-Three detailed routes at once needed about 60 GB, against 47 GB of memory, and ran with up to 31 GB in swap. The first iteration of each tracker took about two hours, against 37 minutes alone on 6 threads (``tracker-routability.rst``). At that pace neither tracker nor the top could be routed and signed off within the round, so the prefetch tracker was stopped after its first iteration (42,389 markers) and the base top in its second (52,098 markers after the first). The base tracker went on alone.
+Three detailed routes at once needed about 60 GB, against 47 GB of memory, and ran with up to 31 GB in swap. The first iteration of each tracker took about two hours, against 37 minutes alone on 6 threads (``tracker-routability.rst``). At that pace neither tracker nor the top could be routed and signed off within the round, so the prefetch tracker was stopped after its first iteration (42,389 markers) and the base top in its second (52,098 markers after the first). The base tracker went on alone. Its third iteration, the first on the machine alone, took about 55 minutes, and the fourth to sixth fell to 744, 127 and 79 markers, close to the 24 of the last round's route (``tracker-routability.rst``). The seventh was running at the round's end, so the stage wrote no ``route.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +15,8 @@ Three detailed routes at once needed about 60 GB, against 47 GB of memory, and r
      - Markers after each detailed iteration
      - State
    * - ``vdb_miss_tracker`` base
-     - 40,559 / 11,200 / ...
-     - routing
+     - 40,559 / 11,200 / 9,874 / 744 / 127 / 79, and 21 at 80% of the seventh
+     - still routing in its seventh iteration when the round ended, so no routed database, final stage or sign-off
    * - ``vdb_miss_tracker`` prefetch
      - 42,389
      - stopped in the second iteration
@@ -71,4 +71,4 @@ Stage G compares the prefetch line in full with the pass's candidate lines, so t
 Not reached
 -----------
 
-The prefetch tracker's and both tops' detailed routes, their final stages and sign-off.
+The base tracker's last iterations, its final stage and sign-off, and the prefetch tracker's and both tops' detailed routes, final stages and sign-off. With the testbench of commit 363287c, ``signoff run --only lock,design,bench,coverage,mutants`` passes on the base tracker (15 bench items, lines 100%, branches 98.2%, mutants 27 of 30 and 19 of 20) and on the base top (lines 100%, branches 99.0%, mutants 29 of 30 and 18 of 20), with the survivors listed in ``tb/README.rst``.

@@ -6,7 +6,7 @@ Quelimane-VDB is the vector data buffer between the four element lanes of one ve
 
 The base top of the mended RTL as placed on the partitions' tree views (`runs/rtl-mends-handshake-counters.rst`): the four line banks and the tracker in one row, and the top's own cells in the strip above them.
 
-**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. The build folder was empty at the start of this round, and every level was rebuilt by make from the committed files. The line bank's layout of this round repeated that of commit 1434759 iteration by iteration, and its `signoff run --record` gives the same figures (`runs/line-bank-closure.rst`, `runs/rtl-mends-handshake-counters.rst`). The tracker and the top were not routed on the mended RTL, so their sign-off figures below still come from the layouts of commit 9775089 (`runs/tracker-routability.rst`, `runs/top-reshaped.rst`), built from the RTL before the mends. The prefetch revision has not been routed. In the following round the base tracker was detail-routed on from its saved global route, and the prefetch top was built to global route on the tree views (`runs/mended-rtl-routing.rst`). The CI trial of commit af8d007 on a clean clone with an empty HOME passed all 15 jobs, the register crossing bench among them, in 27 min 3 s (the trial of 1fb0a7a took 19 min 10 s for 14 jobs).
+**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. The build folder was empty at the start of this round, and every level was rebuilt by make from the committed files. The line bank's layout of this round repeated that of commit 1434759 iteration by iteration, and its `signoff run --record` gives the same figures (`runs/line-bank-closure.rst`, `runs/rtl-mends-handshake-counters.rst`). The tracker and the top were not routed on the mended RTL, so their sign-off figures below still come from the layouts of commit 9775089 (`runs/tracker-routability.rst`, `runs/top-reshaped.rst`), built from the RTL before the mends. The prefetch revision has not been routed. In the following round the base tracker was detail-routed on from its saved global route to 79 markers after six iterations, and was still in its seventh when the round ended, and the prefetch top was built to global route on the tree views (`runs/mended-rtl-routing.rst`). The CI trial of commit af8d007 on a clean clone with an empty HOME passed all 15 jobs, the register crossing bench among them, in 27 min 3 s (the trial of 1fb0a7a took 19 min 10 s for 14 jobs).
 
 | Target | Specification | Measured (base) | Run |
 |---|---|---|---|
@@ -45,10 +45,11 @@ Measured at the flow's stages on the mended RTL, not signed off:
 - Tracker, prefetch: after the tree setup -59.1 ps, at global route -62.2 ps (TNS -46.2 ns), hold -8.9 ps slow and -14.0 ps fast. The last round's flow read -99.4 and -113.4 ps at these stages; the difference was not traced. Its detailed route was stopped in its first iteration to give the base tracker the cores.
 - Top, base, on the line bank's and the tracker's tree views (`ABSTRACT_SOURCE=cts`): 30,314 cells after synthesis, setup +20.7 ps after placement, and after the tree setup -44.1 ps (TNS -0.44 ns) with hold +6.0 ps at both corners after the hold split. At global route, repaired, setup -133.1 ps (TNS -2.29 ns) and hold +6.1 and +6.0 ps, led by `u_line_bank_0/victim_valid` into the writeback places' clock gate enables across the strip (`runs/rtl-mends-handshake-counters.rst`). The tree views carry placement parasitics, so these figures are not those of a top on the final views.
 - Top, prefetch, on the tree views (`runs/mended-rtl-routing.rst`): 33,125 cells after synthesis, setup -6.1 ps after placement, -139.3 ps after the tree, and at global route, repaired, -217.4 ps (TNS -45.0 ns) with hold +0.8 ps slow and -6.6 ps fast and no overflow. It is led by the tracker's `prefetch_line` through stage G's compare of the prefetch line with the pass's lines, which decides the slot-1 lookup line, and across the strip to `u_line_bank_0`.
+- Tracker, base, detailed route on 5 threads from the saved global route: 40,559, 11,200, 9,874, 744, 127 and 79 markers after its first six iterations, not finished (`runs/mended-rtl-routing.rst`).
 - Detailed routes run three at a time needed about 60 GB and swapped, and each tracker's first iteration took two hours. The prefetch tracker was stopped after its first iteration (42,389 markers) and the base top in its second (52,098 after the first).
 
 Open (each also in `signoff/pending`, with the figures of the layouts named there):
-- Tracker and top: not routed on the mended RTL, so neither has a layout or sign-off of this RTL. The tracker's base route takes about four hours on this machine and the top's about five after it, which did not fit one session beside the line bank's rebuild.
+- Tracker and top: not routed to the end on the mended RTL, so neither has a layout or sign-off of this RTL. The base tracker's route reached its seventh iteration (79 markers after the sixth). The tracker's base route takes about four hours on this machine and the top's about five after it, which did not fit one session beside the line bank's rebuild.
 - Line bank: setup -50.5 ps through hold cells on `element_write[1]`'s input net; output setup -29.6 ps on the `lookup_hit` outputs; hold -11.9 ps fast at `tags[0]`; 64 slew pins behind the small hold cells; 5 markers and 3 LVS shorts at the power grid's via stacks under the pins (`runs/line-bank-closure.rst`).
 - Tracker: the bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay meets both within the present split of the boundary budget between the tracker and the top (`runs/tracker-closure.rst`).
 - Top: at global route on the last round's RTL, the writeback places' subtrees came about 80 ps later than the tree's estimate, and setup was led by `u_line_bank_3/lookup_line[7]` and the core reset into `u_line_bank_3` (-94.6 ps, `runs/top-tree-hold.rst`).

@@ -468,6 +468,26 @@ Each run takes a level through the project's flow (``make place-LEVEL``) at full
      - n/a
      - n/a
      - 618.62 x 316.71
+   * - ``vdb_miss_tracker``
+     - base, mended RTL of 8f36c1c, routed on from the saved global route
+     - final, eight routing iterations, GDS, whole sign-off run
+     - -71.1
+     - -30,609
+     - -17.9
+     - 0
+     - 10
+     - 55.7%
+     - 122.80 x 122.85
+   * - ``vdb_miss_tracker``
+     - prefetch, mended RTL of 8f36c1c, routed on from the saved global route
+     - final, eight routing iterations, GDS, whole sign-off run
+     - -84.5
+     - -43,068
+     - -15.0
+     - 0
+     - 13
+     - 60.1%
+     - 122.80 x 122.85
 
 The first trackers were run on the RTL of commit 984e065, the restructured one on 41646d9 and the retimed one on 453b7a0, the first line bank on 84851aa and the later ones on 5c04519. Slack of a final row is from the final stage's extraction, and its hold the worse corner's after repair; sign-off's own figures are in the run records. The first top ran on ce13fe3 with the abstracts of the first line bank and tracker, and the second on 41646d9 with those of the second ones.
 
@@ -515,5 +535,6 @@ Records:
 - ``tracker-closure.rst``: the tracker's entry gates on their leaves, delayed to their registers, useful skew per leaf and repair with margins, judged at the tree and global route in both revisions
 - ``rtl-mends-handshake-counters.rst``: the mends of the register handshake, MERGE_COUNT and the prefetch reach with their tests, the line bank rebuilt from an empty build folder, and the tracker and the top on the mended RTL to global route
 - ``mended-rtl-routing.rst``: three detailed routes side by side on the mended RTL, the base tracker routed on, and the prefetch top to global route, led by the prefetch line compare into the lookup bus
+- ``trackers-mended-routed.rst``: both trackers of the mended RTL routed side by side to 10 and 13 markers, their final stages, views and whole sign-off runs
 
 Pictures of the placed levels are in ``pictures/``, and of the rebuilt final layouts as ``*_base_rebuilt_routed.png``, where filler cells fill the rows: cells in grey, macros and partitions in blue, signal pins in red.

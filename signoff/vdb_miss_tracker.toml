@@ -1,4 +1,5 @@
-include = "signoff/vdb_miss_tracker.limits.toml"
+# the second file holds what only one revision needs
+include = ["signoff/vdb_miss_tracker.limits.toml", "signoff/vdb_miss_tracker_$revision.toml"]
 name = "vdb_miss_tracker-$revision"
 design = "designs/vdb_miss_tracker_$revision.json"
 
@@ -149,13 +150,3 @@ load_ff = 10
 module = "vdb_miss_tracker"
 text = ["else if (!fill_expired)"]
 reason = "a fill that has waited out its patience is written in that cycle (fill_write_now), so its wait count is never held at the limit"
-
-[[allow]]
-what = "constant_output"
-names = ["allocate_prefetch", "prefetch_valid", "prefetch_line", "prefetch_stream"]
-reason = "the base revision has no prefetch engine, and keeps the prefetch ports so that both revisions share one outline and pin list"
-
-[[allow]]
-what = "unread_input"
-names = ["pass_line_prefetch", "pass_prefetch_length", "pass_prefetch_stride", "pass_prefetch_enable", "prefetch_taken", "release_stream", "release_valid"]
-reason = "the base revision has no prefetch engine, and keeps the prefetch ports, and the stream release that only cancels the engine, so that both revisions share one outline and pin list"

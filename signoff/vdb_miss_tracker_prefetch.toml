@@ -1,0 +1,1 @@
+# the prefetch revision reads and drives every prefetch port, so it needs no allowance

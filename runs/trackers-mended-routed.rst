@@ -111,7 +111,27 @@ The three failed checks came from the pending list and the configuration, not fr
 
 In the prefetch draw of mutants, survivors 2, 19, 26 and 91 are the same changes as the base draw's 2, 17, 23 and 91 (the tag write selection and one entry's over-batch flag). Survivors 4 and 92 are new: bits 26 and 33 of ``reach`` stuck at 0 in the prefetch engine's distance (``rtl/vdb_tracker_prefetch.sv``). They are listed in ``tb/README.rst``, with no better test yet.
 
+Tops on the trackers' final views, placed
+-----------------------------------------
+
+With the trackers' and the line bank's views written from their final databases, both tops were started again from the floorplan (``make route-vdb_top REVISION=REV NUM_THREADS=7``, side by side) near the end of this round. The line bank's views had last been written from its tree database, so make wrote them again from its final database first. After detailed placement, with an ideal clock, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup WNS, TNS after placement
+     - On the tree views (``mended-rtl-routing.rst``, ``rtl-mends-handshake-counters.rst``)
+   * - base
+     - -175.6 ps, -54.1 ns
+     - +20.7 ps
+   * - prefetch
+     - +21.9 ps, 0
+     - -6.1 ps
+
+The prefetch top placed its own cells in a compact band above the tracker and the inner banks, as before (``pictures/vdb_top_prefetch_mended_final_views_placed.png``). The base top spread them evenly over the whole strip (``pictures/vdb_top_base_mended_final_views_placed.png``). Its worst path, from ``writeback_buffer.order_head[2]`` to ``mem_wb_data[309]``, crosses the strip through about 30 wire buffers, and setup repair stopped at -175.6 ps. Both global placements ran their routability passes to the end without reaching the target and went back to their least congested iteration. Why the base one ended spread out was not traced. Both runs were still in the clock tree stage when this record was written.
+
 Not reached
 -----------
 
-Both tops on these final views, their detailed routes, final stages and sign-off, and the prefetch top's -217.4 ps path on the prefetch line compare (``mended-rtl-routing.rst``). The 9 and 13 router markers and the LVS shorts were not repaired: the ECO stage was not run on these routes.
+Both tops on these final views beyond the clock tree stage, the cause of the base top's spread placement, their detailed routes, final stages and sign-off, and the prefetch top's -217.4 ps path on the prefetch line compare (``mended-rtl-routing.rst``). The 9 and 13 router markers and the LVS shorts were not repaired: the ECO stage was not run on these routes.

@@ -48,7 +48,7 @@ Measured at the flow's stages on the mended RTL, not signed off:
 - Detailed routes run three at a time needed about 60 GB and swapped, and each tracker's first iteration took two hours (`runs/mended-rtl-routing.rst`). Two at a time held about 46 GB and ran each iteration about 1.5 times slower than alone (`runs/trackers-mended-routed.rst`).
 
 Open (each also in `signoff/pending`, with the figures of the layouts named there):
-- Top: not routed on the mended RTL, so it has no layout or sign-off of this RTL. It is to be built on the trackers' final views of this round, whose views are written; about 1.5 hours to global route and 3 to 5 hours of detailed routing.
+- Top: not routed on the mended RTL, so it has no layout or sign-off of this RTL. Both tops were started again on the partitions' final views at the end of this round. After placement the prefetch top stands at +21.9 ps, but the base top at -175.6 ps, with its cells spread over the whole strip, for a cause not yet traced (`runs/trackers-mended-routed.rst`). From the placement, the top needs about an hour to global route and 3 to 5 hours of detailed routing.
 - Tracker, both revisions (`runs/trackers-mended-routed.rst`): setup misses at the A-stage match registers (-70.8 and -84.4 ps), hold misses of 11 to 18 ps on the bank lookup inputs, 9 and 13 router markers with 1 and 6 LVS shorts, and in the prefetch revision output setup -17.4 ps on `bank1_tag_write_valid`. The ECO stage was not run on these routes.
 - Line bank: setup -50.5 ps through hold cells on `element_write[1]`'s input net; output setup -29.6 ps on the `lookup_hit` outputs; hold -11.9 ps fast at `tags[0]`; 64 slew pins behind the small hold cells; 5 markers and 3 LVS shorts at the power grid's via stacks under the pins (`runs/line-bank-closure.rst`).
 - Tracker: the bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay meets both within the present split of the boundary budget between the tracker and the top (`runs/tracker-closure.rst`).

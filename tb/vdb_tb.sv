@@ -3220,6 +3220,43 @@ module vdb_tb;
     $display("four elements of a length of four: line %h requested, with %0d lines after it", line,
              request_log.size() - mark - 1);
 
+    // a short remaining length behind a negative stride
+    // With 17 or 18 elements of -8 bytes the span ends in the third line back, so the case does not
+    // depend on whether the missing element is counted before the product is taken.
+    base = fresh_lines(1024);
+    line = base + 100;
+    ahb_write(length_address(7), 32'd18);
+    ahb_write(stride_address(7), 32'hFF_FFF8);
+    ahb_write(ENABLE_ADDRESS, 32'h80);
+    mark = request_log.size();
+    send_load(7, at(line, 0));
+    settle();
+    cycles(60);
+    required.delete();
+    for (int k = 0; k <= 3; k++)
+      required.push_back(line - 34'(k));
+    check_requests(mark, required, required, "eighteen elements behind");
+    expect_register(length_address(7), 17, 32'hFFFF);
+
+    // spans of 2^32 bytes
+    // A 4 MiB stride is run with 1024 and 1025 elements, so that one of them gives a product of
+    // exactly 2^32 (a reach of 2^26 lines) whichever length the engine takes.
+    for (int extra = 0; extra < 2; extra++) begin
+      line = base + 34'(300 + 200 * extra);
+      ahb_write(length_address(7), 32'(1024 + extra));
+      ahb_write(stride_address(7), 32'h40_0000);
+      mark = request_log.size();
+      send_load(7, at(line, 0));
+      settle();
+      cycles(60);
+      required.delete();
+      for (int k = 0; k <= 8; k++)
+        required.push_back(line + 34'(k));
+      check_requests(mark, required, required, $sformatf("%0d elements of 4 MiB ahead", 1024 + extra));
+      expect_register(length_address(7), 32'(1023 + extra), 32'hFFFF);
+    end
+    ahb_write(ENABLE_ADDRESS, 32'h0);
+
     // a stream overtaking its own prefetches
     base = fresh_lines(2048);
     ahb_write(length_address(6), 32'hFFFF);

@@ -159,6 +159,10 @@ $(5): $(call flow_dir,$(1))/$(2).inputs
 	$$(call flow_run,$(1),$(2),INPUT_DB=$(4) OUTPUT_DB=$(5) OUTPUT_REPORT=$(5) $(7) $$(call flow_openroad,$(3)))
 endef
 
+# A level's own global placement script, where there is one, wraps
+# flow/place.tcl; the other levels' stamps list the same files as before.
+flow_place_script = $(or $(wildcard flow/place_$(1).tcl),flow/place.tcl)
+
 define flow_level
 $(call flow_dir,$(1))/synth.inputs: $(FLOW_LIBS) flow-force
 	$$(call flow_stamp,$$@,flow/synth.tcl flow/settings/$(1).mk $($(1)_RTL_$(call flow_revision,$(1))),$(1) $(call flow_revision,$(1)) "$(FLOW_YOSYS_VERSION)" $(FLOW_LIBS))
@@ -170,7 +174,7 @@ $(call flow_dir,$(1))/synth.v: $(call flow_dir,$(1))/synth.inputs
 $(call flow_openroad_stage,$(1),floorplan,flow/floorplan.tcl,$(call flow_dir,$(1))/synth.v,$(call flow_dir,$(1))/floorplan.odb,constraints/$(1).sdc $(wildcard flow/floorplan_$(1).tcl flow/pins_$(1).tcl))
 $(call flow_openroad_stage,$(1),scan_replace,flow/scan_replace.tcl,$(call flow_dir,$(1))/floorplan.odb,$(call flow_dir,$(1))/scan_replace.odb)
 $(call flow_openroad_stage,$(1),pdn,flow/pdn.tcl,$(call flow_dir,$(1))/scan_replace.odb,$(call flow_dir,$(1))/pdn.odb,constraints/$(1).sdc $(wildcard flow/pdn_$(1).tcl))
-$(call flow_openroad_stage,$(1),global_place,flow/place.tcl,$(call flow_dir,$(1))/pdn.odb,$(call flow_dir,$(1))/global_place.odb,constraints/$(1).sdc,PLACE_STEP=global)
+$(call flow_openroad_stage,$(1),global_place,$(call flow_place_script,$(1)),$(call flow_dir,$(1))/pdn.odb,$(call flow_dir,$(1))/global_place.odb,constraints/$(1).sdc $(filter-out $(call flow_place_script,$(1)),flow/place.tcl),PLACE_STEP=global)
 $(call flow_openroad_stage,$(1),scan_stitch,flow/scan_stitch.tcl,$(call flow_dir,$(1))/global_place.odb,$(call flow_dir,$(1))/scan_stitch.odb)
 $(call flow_openroad_stage,$(1),global_checks,flow/report_placed.tcl,$(call flow_dir,$(1))/scan_stitch.odb,$(call flow_dir,$(1))/global_report.txt,constraints/$(1).sdc,CHECK_LEGAL=0)
 $(call flow_openroad_stage,$(1),detail_place,flow/place.tcl,$(call flow_dir,$(1))/scan_stitch.odb,$(call flow_dir,$(1))/placed.odb,constraints/$(1).sdc,PLACE_STEP=detail)

@@ -1,0 +1,89 @@
+Mended RTL: tops on the partitions' final views
+===============================================
+
+Both revisions of ``vdb_top`` on the RTL of commit 8f36c1c, placed, clocked and routed on the line bank's and the trackers' final views. The trackers' whole sign-off runs were made again after the changes to their configuration in ``trackers-mended-routed.rst``.
+
+Trackers signed off again
+-------------------------
+
+``signoff run signoff/vdb_miss_tracker.toml -D revision=REV --record -j 4``, both revisions side by side with the tops' placement and global routes, on the bench of commit c696248:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Time
+     - Mutants, all / control
+   * - base
+     - SIGNOFF OPEN: 24 passed; open routing, lvs, slack
+     - 3,110 s to the last check
+     - 27 of 30, 19 of 20 (survivors 2, 17, 23, 91)
+   * - prefetch
+     - SIGNOFF OPEN: 24 passed; open routing, lvs, slack
+     - 3,616 s to the last check
+     - 27 of 30, 18 of 20 (survivors 2, 19, 26, 91, 102)
+
+Every figure written to ``runs/signoff.csv`` came out as in the runs of ``trackers-mended-routed.rst``, so the file did not change. The bench's new prefetch cases (a short negative stride, and a span of 2^32 bytes) catch the distance mutants 4 and 92. Mutant 102, ``place_ok[0]`` stuck at 0 in the prefetch line's allocation (``rtl/vdb_miss_tracker.sv``), was caught in the earlier draw and survives this one.
+
+Base top placement
+------------------
+
+With the partitions' final views, the base top had placed at -175.6 ps with its cells spread evenly over the strip (``trackers-mended-routed.rst``). The global placement logs of the two revisions follow the same course: both run the routability passes to the end, go back to their least congested iteration, and run the second timing-driven pass at overflow 0.195 with the wirelength near 1.78 m. The prefetch placement then diverged and went back to its snapshot at overflow 0.194. The base placement went on to the placer's target of 0.1, and its last 45 iterations doubled the wirelength::
+
+     1380 |   0.1829 |  1.779391e+06 |   -0.86% |  8.12e-06 |
+     1400 |   0.1477 |  2.034475e+06 |   +4.33% |  1.72e-05 |
+     1421 |   0.0944 |  3.391358e+06 |          |  3.50e-05 |
+    worst slack max -1511.10
+
+The top's cells take about a tenth of the strip, and the filler cells pushed them apart until the density target was met everywhere. The top's global placement now stops at overflow 0.19 (``flow/place_vdb_top.tcl``, which adds the option to the placer command of ``flow/place.tcl``, so that the partitions' stages keep their inputs). Detailed placement legalizes such a placement without trouble in a strip this empty, as the prefetch top had shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base top
+     - Global placement ends
+     - Setup after global placement
+     - Setup after detailed placement
+     - After the tree (setup, hold slow / fast)
+   * - overflow target 0.1
+     - iteration 1421, overflow 0.094, 3.39 m
+     - -1,511 ps
+     - -175.6 ps, TNS -54.1 ns
+     - not reached
+   * - overflow target 0.19
+     - iteration 1380, overflow 0.183, 1.78 m
+     - -82.9 ps
+     - +20.4 ps
+     - -31.3 ps (TNS -0.13 ns), -10.8 / -4.2 ps
+
+The placed picture is ``pictures/vdb_top_base_overflow019_placed.png``. The prefetch top was placed and clocked with the flow of commit ceab077, before this change, and was not placed again: its placement had stopped at overflow 0.194 by the divergence, so the new target would stop it at nearly the same point. Its stamps now differ from the committed flow, so the next make of the prefetch top places it again.
+
+Global route
+------------
+
+``make route-vdb_top REVISION=REV NUM_THREADS=7``. Figures at the slow corner with parasitics estimated from the global routes, after the flow's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Overflow
+     - Setup before repair
+     - After setup repair
+     - Hold before repair, slow / fast
+     - After hold repair (setup, hold slow / fast)
+   * - base
+     - 0
+     - -192.4 ps
+     - -129.2 ps (49 endpoints)
+     - -136.7 / -164.9 ps (3,425 endpoints)
+     - PENDING
+   * - prefetch
+     - 0
+     - -359.0 ps
+     - -267.6 ps (381 endpoints)
+     - -71.6 / -99.6 ps (2,090 endpoints)
+     - -289.0 ps (TNS -32.6 ns), +6.0 / +5.5 ps
+
+The prefetch top is led by the lookup lines into ``u_line_bank_0`` and ``u_line_bank_1`` (``lookup_line[47]`` at -289.0 ps), the prefetch line compare of stage G named in ``mended-rtl-routing.rst``, which was at -217.4 ps on the tree views. Hold misses at global route that the tree stage did not see (+6.3 ps after the tree) lie behind the writeback places, whose subtrees the routed clock nets make later than the tree's estimate.

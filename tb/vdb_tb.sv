@@ -51,6 +51,11 @@ module vdb_tb;
   } watch_t;
 
   typedef struct {
+    logic [33:0] line;
+    logic [7:0]  mask;
+  } writeback_t;
+
+  typedef struct {
     bit          select;
     bit          write;
     logic [11:0] address;
@@ -470,6 +475,7 @@ module vdb_tb;
   longint       stray_taken_edge [64];
   int           last_request_id = -1;
   logic [33:0]  request_log [$];
+  writeback_t   writeback_log [$];
   longint       requests_seen = 0;
   longint       writebacks_seen = 0;
   longint       fills_delivered = 0;
@@ -820,6 +826,7 @@ module vdb_tb;
       end
       if (trace)
         $display("[%0d] writeback line %h mask %b", core_edge, line, mem_wb_mask);
+      writeback_log.push_back('{line: line, mask: mem_wb_mask});
       writebacks_seen++;
       writeback_credit_due.push_back(core_edge + writeback_credit_delay +
                                      random_below(writeback_credit_spread + 1));
@@ -3103,6 +3110,8 @@ module vdb_tb;
     logic [33:0] allowed [$];
     snapshot_t   start;
     int          mark;
+    int          written;
+    int          victims [int];
 
     ahb_read(CONFIG_ADDRESS, configuration);
     start = snapshot();
@@ -3302,6 +3311,78 @@ module vdb_tb;
                                                              "release with prefetches queued");
     end
     ahb_write(ENABLE_ADDRESS, 32'h0);
+
+    // prefetches whose victims are dirty
+    // Every stream is released first, so that the stores take invalid ways and released lines only and
+    // stream 0 ends up holding all four ways of sets 128 to 136 with one stored element a line. Stream 0
+    // is then released, since a prefetch may not force an eviction.
+    for (int stream = 0; stream < 8; stream++)
+      release_stream(stream);
+    base = fresh_lines(1024);
+    for (int index = 1; index <= 4; index++)
+      for (int set = 128; set <= 136; set++) begin
+        start_group(0);
+        add_store(0, at(set_line(base, set, index), (set + index) % 8), random_word());
+        send_group();
+      end
+    settle();
+    release_stream(0);
+    expect_register(status_address(0), 36 | RELEASED);
+
+    line = set_line(base, 128, 0);
+    ahb_write(length_address(5), 32'd4096);
+    ahb_write(stride_address(5), 32'd64);
+    ahb_write(ENABLE_ADDRESS, 32'h20);
+    mark = request_log.size();
+    written = writeback_log.size();
+    send_load(5, at(line, 0));
+    settle();
+    cycles(60);
+    required.delete();
+    for (int k = 0; k <= 8; k++)
+      required.push_back(line + 34'(k));
+    check_requests(mark, required, required, "prefetches over dirty victims");
+
+    // one stored line of each set written back with its own column
+    victims.delete();
+    for (int i = written; i < writeback_log.size(); i++) begin
+      logic [33:0] victim;
+      int          set;
+      int          index;
+      victim = writeback_log[i].line;
+      set = int'(victim[7:0]);
+      index = int'(victim[12:8]);
+      if (victim[33:13] != base[33:13] || set < 128 || set > 136 || index < 1 || index > 4) begin
+        fail($sformatf("prefetches over dirty victims: line %h written back", victim));
+        continue;
+      end
+      if (writeback_log[i].mask != 8'(1 << ((set + index) % 8)))
+        fail($sformatf("prefetches over dirty victims: line %h written back with mask %b", victim,
+                       writeback_log[i].mask));
+      if (victims.exists(set))
+        victims[set]++;
+      else
+        victims[set] = 1;
+    end
+    for (int set = 128; set <= 136; set++) begin
+      if (!victims.exists(set))
+        fail($sformatf("prefetches over dirty victims: no victim of set %0d written back", set));
+      else if (victims[set] > 1)
+        fail($sformatf("prefetches over dirty victims: %0d victims of set %0d written back", victims[set], set));
+    end
+    ahb_write(ENABLE_ADDRESS, 32'h0);
+
+    // prefetched lines hit, and the stored elements read back
+    mark = request_log.size();
+    for (int k = 1; k <= 8; k++)
+      send_load(5, at(line + 34'(k), k % 8));
+    settle();
+    required.delete();
+    check_requests(mark, required, required, "loads of lines prefetched over dirty victims");
+    for (int index = 1; index <= 4; index++)
+      for (int set = 128; set <= 136; set++)
+        send_load(0, at(set_line(base, set, index), (set + index) % 8));
+    settle();
 
     flush_and_read_back();
   endtask

@@ -24,7 +24,7 @@ Trackers signed off again
      - 3,616 s to the last check
      - 27 of 30, 18 of 20 (survivors 2, 19, 26, 91, 102)
 
-Every figure written to ``runs/signoff.csv`` came out as in the runs of ``trackers-mended-routed.rst``, so the file did not change. The bench's new prefetch cases (a short negative stride, and a span of 2^32 bytes) catch the distance mutants 4 and 92. Mutant 102, ``place_ok[0]`` stuck at 0 in the prefetch line's allocation (``rtl/vdb_miss_tracker.sv``), was caught in the earlier draw and survives this one.
+Every figure written to ``runs/signoff.csv`` came out as in the runs of ``trackers-mended-routed.rst``, so the file did not change. The bench's new prefetch cases (a short negative stride, and a span of 2^32 bytes) catch the distance mutants 4 and 92. Mutant 102, ``place_ok[0]`` stuck at 0 in the prefetch line's allocation (``rtl/vdb_miss_tracker.sv``), was caught in the earlier draw and survives this one. The earlier draw had caught it only by chance: a case there happened to prefetch into an even set whose victim held a random store, and the new cases changed the shared random sequence and the stream's region. A case added in commit e5515e7 makes every prefetched set hold stored lines of a released stream and expects each prefetch to be requested with one victim of its set written back. On that bench, ``signoff run --only lock,design,bench,mutants`` (``--out`` of its own, ``-j 2``) gives 27 of 30 and 19 of 20 in both revisions, with survivors 2, 17, 23 and 91 (base) and the same changes as 2, 19, 26 and 91 (prefetch), in 887 and 904 s.
 
 Base top placement
 ------------------
@@ -78,7 +78,7 @@ Global route
      - -192.4 ps
      - -129.2 ps (49 endpoints)
      - -136.7 / -164.9 ps (3,425 endpoints)
-     - PENDING
+     - -129.8 ps (TNS -3.70 ns), +5.7 / +0.9 ps
    * - prefetch
      - 0
      - -359.0 ps
@@ -86,4 +86,9 @@ Global route
      - -71.6 / -99.6 ps (2,090 endpoints)
      - -289.0 ps (TNS -32.6 ns), +6.0 / +5.5 ps
 
-The prefetch top is led by the lookup lines into ``u_line_bank_0`` and ``u_line_bank_1`` (``lookup_line[47]`` at -289.0 ps), the prefetch line compare of stage G named in ``mended-rtl-routing.rst``, which was at -217.4 ps on the tree views. Hold misses at global route that the tree stage did not see (+6.3 ps after the tree) lie behind the writeback places, whose subtrees the routed clock nets make later than the tree's estimate.
+The base top is led by stage G's own registers (``pass_issue.fresh_slot_1``, ``fresh_pick`` and ``fresh_odd``, 49 endpoints after setup repair), and its TNS fell from -39.6 ns to -3.7 ns in the repair. Hold repair at global route on the base top found 3,425 endpoints, led by scan-in pins of the fill buffer (-164.9 ps fast, TNS -101.3 ns), and took about 70 minutes: 544 hold buffers, then 26 more in the first round of the hold split. The prefetch top is led by the lookup lines into ``u_line_bank_0`` and ``u_line_bank_1`` (``lookup_line[47]`` at -289.0 ps), the prefetch line compare of stage G named in ``mended-rtl-routing.rst``, which was at -217.4 ps on the tree views. Hold misses at global route that the tree stage did not see (+6.3 ps after the tree) lie behind the writeback places, whose subtrees the routed clock nets make later than the tree's estimate.
+
+Detailed route
+--------------
+
+The flow's seven detailed iterations would not end within this round (the top's two iterations at the reshaped outline took 60 and 55 minutes on 8 threads, ``top-reshaped.rst``), and a detailed route writes nothing until it ends. Both tops were therefore routed from their saved global routes with two iterations (``make route-vdb_top REVISION=REV NUM_THREADS=7 ROUTE_DETAIL_ONLY=1 vdb_top_DROUTE_END_ITER=2``), side by side. Their route stamps record the two iterations, so a plain make routes them again with seven.

@@ -6,7 +6,7 @@ Quelimane-VDB is the vector data buffer between the four element lanes of one ve
 
 The base top of the mended RTL as placed on the partitions' tree views (`runs/rtl-mends-handshake-counters.rst`): the four line banks and the tracker in one row, and the top's own cells in the strip above them.
 
-**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. Every level was rebuilt by make on the mended RTL from an empty build folder. The line bank's layout repeated that of commit 1434759 and signs off OPEN with the same figures (`runs/line-bank-closure.rst`). Both revisions of the tracker are routed, to 10 (base) and 13 (prefetch) router markers, and their whole `signoff run --record` ends SIGNOFF OPEN with 24 checks passed and routing, LVS and slack open (`runs/trackers-mended-routed.rst`, `runs/tops-final-views.rst`). Both tops were placed, clocked and taken to global route on the partitions' final views in this round, and were being detail-routed with two iterations when this README was written (`runs/tops-final-views.rst`). The top's sign-off figures below therefore still come from the layout of commit 9775089 (`runs/top-reshaped.rst`), built from the RTL before the mends. The CI trial of commit af8d007 on a clean clone with an empty HOME passed all 15 jobs, the register crossing bench among them, in 27 min 3 s.
+**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. Every level was rebuilt by make on the mended RTL from an empty build folder. The line bank's layout repeated that of commit 1434759 and signs off OPEN with the same figures (`runs/line-bank-closure.rst`). Both revisions of the tracker are routed, to 10 (base) and 13 (prefetch) router markers, and their whole `signoff run --record` ends SIGNOFF OPEN with 24 checks passed and routing, LVS and slack open (`runs/trackers-mended-routed.rst`, `runs/tops-final-views.rst`). Both tops were placed, clocked and taken to global route on the partitions' final views in this round, and were being detail-routed with two iterations when this README was written (`runs/tops-final-views.rst`). The top's sign-off figures below therefore still come from the layout of commit 9775089 (`runs/top-reshaped.rst`), built from the RTL before the mends. The CI trial of commit 3e1c898 on a clean clone with an empty HOME passed all 15 jobs, the register crossing bench and the top's draw of mutants among them, in 35 min 22 s beside two detailed routes.
 
 | Target | Specification | Measured (base) | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Open (each also in `signoff/pending`, with the figures of the layouts named ther
 - Tracker: the bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay meets both within the present split of the boundary budget between the tracker and the top (`runs/tracker-closure.rst`).
 - Top: at global route on the last round's RTL, the writeback places' subtrees came about 80 ps later than the tree's estimate, and setup was led by `u_line_bank_3/lookup_line[7]` and the core reset into `u_line_bank_3` (-94.6 ps, `runs/top-tree-hold.rst`).
 - Top, prefetch: setup at global route on the tree views is -217.4 ps on the prefetch line's compare and lookup path, which neither the RTL nor the tree's per-block leads yet allow for.
-- Bench: eight mutants survive (line bank 27, tracker 2, 17, 23 and 91, the same four as 2, 19, 26 and 91 of the prefetch draw, top 13, 102 and 105), argued equivalent at the ports or visible only inside the design or in cycle counts that the documents do not bound (`tb/README.rst`). The top's and the line bank's draws were not run again on the bench of e5515e7. The unit bench of stage G (`tests/top/tb_pass_issue.sv`) fails against its stale reference copy, with and without the mends, and stays out of CI.
+- Bench: eight mutants survive (line bank 27, tracker 2, 17, 23 and 91, the same four as 2, 19, 26 and 91 of the prefetch draw, top 13, 102 and 105), argued equivalent at the ports or visible only inside the design or in cycle counts that the documents do not bound (`tb/README.rst`). On the bench of e5515e7 the top's draw, run by the CI trial of 3e1c898, keeps 29 of 30 and 18 of 20 with the same survivors; the line bank's draw was not run again. The unit bench of stage G (`tests/top/tb_pass_issue.sv`) fails against its stale reference copy, with and without the mends, and stays out of CI.
 - The ECO stage (`flow/eco.tcl`, `make eco-LEVEL`) is no part of these layouts; it was last run at commit 41652b0 (`runs/line-bank-eco-trial.rst`).
 - The prefetch top through routing, and release 1.0.
 

@@ -24,7 +24,7 @@ Trackers signed off again
      - 3,616 s to the last check
      - 27 of 30, 18 of 20 (survivors 2, 19, 26, 91, 102)
 
-Every figure written to ``runs/signoff.csv`` came out as in the runs of ``trackers-mended-routed.rst``, so the file did not change. The bench's new prefetch cases (a short negative stride, and a span of 2^32 bytes) catch the distance mutants 4 and 92. Mutant 102, ``place_ok[0]`` stuck at 0 in the prefetch line's allocation (``rtl/vdb_miss_tracker.sv``), was caught in the earlier draw and survives this one. The earlier draw had caught it only by chance: a case there happened to prefetch into an even set whose victim held a random store, and the new cases changed the shared random sequence and the stream's region. A case added in commit e5515e7 makes every prefetched set hold stored lines of a released stream and expects each prefetch to be requested with one victim of its set written back. On that bench, ``signoff run --only lock,design,bench,mutants`` (``--out`` of its own, ``-j 2``) gives 27 of 30 and 19 of 20 in both revisions, with survivors 2, 17, 23 and 91 (base) and the same changes as 2, 19, 26 and 91 (prefetch), in 887 and 904 s.
+Every figure written to ``runs/signoff.csv`` came out as in the runs of ``trackers-mended-routed.rst``, so the file did not change. The bench's new prefetch cases (a short negative stride, and a span of 2^32 bytes) catch the distance mutants 4 and 92. Mutant 102, ``place_ok[0]`` stuck at 0 in the prefetch line's allocation (``rtl/vdb_miss_tracker.sv``), was caught in the earlier draw and survives this one. The earlier draw had caught it only by chance: a case there happened to prefetch into an even set whose victim held a random store, and the new cases changed the shared random sequence and the stream's region. A case added in commit e5515e7 makes every prefetched set hold stored lines of a released stream and expects each prefetch to be requested with one victim of its set written back. On that bench, ``signoff run --only lock,design,bench,mutants`` (``--out`` of its own, ``-j 2``) gives 27 of 30 and 19 of 20 in both revisions, with survivors 2, 17, 23 and 91 (base) and the same changes as 2, 19, 26 and 91 (prefetch), in 887 and 904 s. The line bank's draw on the same bench keeps 29 of 30 and 20 of 20 (survivor 27, 490 s), and the top's, run by the CI trial of commit 3e1c898, 29 of 30 and 18 of 20 (survivors 13, 102 and 105).
 
 Base top placement
 ------------------
@@ -92,3 +92,5 @@ Detailed route
 --------------
 
 The flow's seven detailed iterations would not end within this round (the top's two iterations at the reshaped outline took 60 and 55 minutes on 8 threads, ``top-reshaped.rst``), and a detailed route writes nothing until it ends. Both tops were therefore routed from their saved global routes with two iterations (``make route-vdb_top REVISION=REV NUM_THREADS=7 ROUTE_DETAIL_ONLY=1 vdb_top_DROUTE_END_ITER=2``), side by side. Their route stamps record the two iterations, so a plain make routes them again with seven.
+
+The prefetch top's first iteration took 98 minutes and left 63,677 markers. With both routes in their largest iterations the machine's 47 GB were full and 6 GB had gone to swap, and the prefetch top's second iteration reached 10% in its first 20 minutes. Neither top would then have been routed, taken through its final stage and signed off within the round, so the prefetch route was stopped in its second iteration, and the base top, the further on of the two, routed alone. The prefetch top's saved global route (``build/vdb_top/prefetch/global_route.odb``) is where its detailed route starts again.

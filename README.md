@@ -49,7 +49,7 @@ Open (each also in `signoff/pending`, with the figures of the layouts named ther
 - Tracker: the bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay meets both within the present split of the boundary budget between the tracker and the top (`runs/tracker-closure.rst`).
 - Top: at global route on the last round's RTL, the writeback places' subtrees came about 80 ps later than the tree's estimate, and setup was led by `u_line_bank_3/lookup_line[7]` and the core reset into `u_line_bank_3` (-94.6 ps, `runs/top-tree-hold.rst`).
 - Top, prefetch: setup at global route on the tree views is -217.4 ps on the prefetch line's compare and lookup path, which neither the RTL nor the tree's per-block leads yet allow for.
-- Bench: eight mutants survive (line bank 27, tracker 2, 17, 23 and 91, the same four as 2, 19, 26 and 91 of the prefetch draw, top 13, 102 and 105), argued equivalent at the ports or visible only inside the design or in cycle counts that the documents do not bound (`tb/README.rst`). On the bench of e5515e7 the top's draw, run by the CI trial of 3e1c898, keeps 29 of 30 and 18 of 20 with the same survivors; the line bank's draw was not run again. The unit bench of stage G (`tests/top/tb_pass_issue.sv`) fails against its stale reference copy, with and without the mends, and stays out of CI.
+- Bench: eight mutants survive (line bank 27, tracker 2, 17, 23 and 91, the same four as 2, 19, 26 and 91 of the prefetch draw, top 13, 102 and 105), argued equivalent at the ports or visible only inside the design or in cycle counts that the documents do not bound (`tb/README.rst`). On the bench of e5515e7 the top's draw, run by the CI trial of 3e1c898, keeps 29 of 30 and 18 of 20 with the same survivors; the line bank's keeps 29 of 30 and 20 of 20 (`signoff run --only lock,design,bench,mutants`, survivor 27). The unit bench of stage G (`tests/top/tb_pass_issue.sv`) fails against its stale reference copy, with and without the mends, and stays out of CI.
 - The ECO stage (`flow/eco.tcl`, `make eco-LEVEL`) is no part of these layouts; it was last run at commit 41652b0 (`runs/line-bank-eco-trial.rst`).
 - The prefetch top through routing, and release 1.0.
 

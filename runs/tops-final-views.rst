@@ -91,6 +91,29 @@ The base top is led by stage G's own registers (``pass_issue.fresh_slot_1``, ``f
 Detailed route
 --------------
 
-The flow's seven detailed iterations would not end within this round (the top's two iterations at the reshaped outline took 60 and 55 minutes on 8 threads, ``top-reshaped.rst``), and a detailed route writes nothing until it ends. Both tops were therefore routed from their saved global routes with two iterations (``make route-vdb_top REVISION=REV NUM_THREADS=7 ROUTE_DETAIL_ONLY=1 vdb_top_DROUTE_END_ITER=2``), side by side. Their route stamps record the two iterations, so a plain make routes them again with seven.
+The flow's seven detailed iterations would not end within this round (the top's two iterations at the reshaped outline took 60 and 55 minutes on 8 threads, ``top-reshaped.rst``), and a detailed route writes nothing until it ends. Both tops were therefore started again from their saved global routes with a lower bound (``make route-vdb_top REVISION=REV NUM_THREADS=7 ROUTE_DETAIL_ONLY=1 vdb_top_DROUTE_END_ITER=2``), side by side. The router's ``-droute_end_iter`` is the index of the last iteration, which counts from 0, so this bound allows three iterations, not two (the trackers' bound of 7 gave eight). Their route stamps record the bound, so a plain make routes them again with the flow's.
 
 The prefetch top's first iteration took 98 minutes and left 63,677 markers. With both routes in their largest iterations the machine's 47 GB were full and 6 GB had gone to swap, and the prefetch top's second iteration reached 10% in its first 20 minutes. Neither top would then have been routed, taken through its final stage and signed off within the round, so the prefetch route was stopped in its second iteration, and the base top, the further on of the two, routed alone. The prefetch top's saved global route (``build/vdb_top/prefetch/global_route.odb``) is where its detailed route starts again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base top, detailed route
+     - Markers at the end
+     - Time
+   * - iteration 0, beside the prefetch route
+     - 60,160
+     - about 100 minutes
+   * - iteration 1, alone
+     - 22,990
+     - about 137 minutes
+   * - iteration 2
+     - not reached
+     - began at the end of the round
+
+The base top's markers fell from 60,160 to 22,990 in its second iteration, against 71,492 to 35,996 at the reshaped outline (``top-reshaped.rst``). The third iteration began too late to end within the round, so the run was stopped there, and nothing of the detailed route was written. The saved global routes of both tops are kept.
+
+Not reached
+-----------
+
+A routed layout of either top on the mended RTL, their final stages and sign-off. The prefetch top's -289.0 ps on the prefetch line compare and the base top's -129.8 ps on stage G's ``pass_issue`` registers at global route were not worked on. The detailed routes can start again from the saved global routes, one at a time, since two side by side fill the memory.

@@ -6,7 +6,7 @@ Quelimane-VDB is the vector data buffer between the four element lanes of one ve
 
 The base top of the mended RTL as placed on the partitions' tree views (`runs/rtl-mends-handshake-counters.rst`): the four line banks and the tracker in one row, and the top's own cells in the strip above them.
 
-**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. Every level was rebuilt by make on the mended RTL from an empty build folder. The line bank's layout repeated that of commit 1434759 and signs off OPEN with the same figures (`runs/line-bank-closure.rst`). Both revisions of the tracker are routed, to 10 (base) and 13 (prefetch) router markers, and their whole `signoff run --record` ends SIGNOFF OPEN with 24 checks passed and routing, LVS and slack open (`runs/trackers-mended-routed.rst`, `runs/tops-final-views.rst`). Both tops were placed, clocked and taken to global route on the partitions' final views in this round, and were being detail-routed with two iterations when this README was written (`runs/tops-final-views.rst`). The top's sign-off figures below therefore still come from the layout of commit 9775089 (`runs/top-reshaped.rst`), built from the RTL before the mends. The CI trial of commit 3e1c898 on a clean clone with an empty HOME passed all 15 jobs, the register crossing bench and the top's draw of mutants among them, in 35 min 22 s beside two detailed routes.
+**The design is not signed off.** Commit 8f36c1c mends four RTL defects (the register handshake across a reset of either side, MERGE_COUNT and the prefetch reach, `runs/rtl-mends-handshake-counters.rst`), which touch the tracker and the top but not the line bank. Every level was rebuilt by make on the mended RTL from an empty build folder. The line bank's layout repeated that of commit 1434759 and signs off OPEN with the same figures (`runs/line-bank-closure.rst`). Both revisions of the tracker are routed, to 10 (base) and 13 (prefetch) router markers, and their whole `signoff run --record` ends SIGNOFF OPEN with 24 checks passed and routing, LVS and slack open (`runs/trackers-mended-routed.rst`, `runs/tops-final-views.rst`). Both tops were placed, clocked and taken to global route on the partitions' final views in this round. Their detailed routes did not end within it: the prefetch top's was stopped in its second iteration so that the base top could route alone, and the base top's reached 22,990 markers after two iterations and was stopped in its third (`runs/tops-final-views.rst`). The top's sign-off figures below therefore still come from the layout of commit 9775089 (`runs/top-reshaped.rst`), built from the RTL before the mends. The CI trial of commit 3e1c898 on a clean clone with an empty HOME passed all 15 jobs, the register crossing bench and the top's draw of mutants among them, in 35 min 22 s beside two detailed routes.
 
 | Target | Specification | Measured (base) | Run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Measured at the flow's stages on the mended RTL, not signed off:
 - Detailed routes run three at a time needed about 60 GB and swapped, and each tracker's first iteration took two hours (`runs/mended-rtl-routing.rst`). Two at a time held about 46 GB and ran each iteration about 1.5 times slower than alone (`runs/trackers-mended-routed.rst`).
 
 Open (each also in `signoff/pending`, with the figures of the layouts named there):
-- Top: no routed layout or sign-off on the mended RTL yet. Both tops were being detail-routed with two iterations, not the flow's seven, when this README was written (`runs/tops-final-views.rst`); the top's earlier routes never came near zero markers. The prefetch top's stamps come from the flow of commit ceab077, so the next make places it again with the top's overflow target.
+- Top: no routed layout or sign-off on the mended RTL yet. The base top's detailed route fell from 60,160 to 22,990 markers in two iterations (about 100 and 137 minutes) and was stopped in its third. The prefetch top's left 63,677 after one and was stopped in its second. Nothing of either was written, and both start again from their saved global routes (`runs/tops-final-views.rst`). The prefetch top's stamps come from the flow of commit ceab077, so the next make places it again with the top's overflow target.
 - Tracker, both revisions (`runs/trackers-mended-routed.rst`): setup misses at the A-stage match registers (-70.8 and -84.4 ps), hold misses of 11 to 18 ps on the bank lookup inputs, 9 and 13 router markers with 1 and 6 LVS shorts, and in the prefetch revision output setup -17.4 ps on `bank1_tag_write_valid`. The ECO stage was not run on these routes.
 - Line bank: setup -50.5 ps through hold cells on `element_write[1]`'s input net; output setup -29.6 ps on the `lookup_hit` outputs; hold -11.9 ps fast at `tags[0]`; 64 slew pins behind the small hold cells; 5 markers and 3 LVS shorts at the power grid's via stacks under the pins (`runs/line-bank-closure.rst`).
 - Tracker: the bank lookup inputs' setup and hold windows add up to less than zero at the slow corner (-28 to -46 ps on 261 paths), so no delay meets both within the present split of the boundary budget between the tracker and the top (`runs/tracker-closure.rst`).
@@ -68,7 +68,7 @@ The tools needed are the installed `signoff` command (the project's sign-off), Y
 | `make signoff` | Both revisions from an empty build folder: every level to GDS with its views, `signoff run --record` of each level, the own checks and the hand-off views, one run at a time (`NUM_THREADS=8` and `signoff -j 8` unless `NUM_THREADS` or `SIGNOFF_JOBS` is set). It fails when any step fails, after running the rest, and lists the failed steps at the end. It takes about a day. |
 | `.ci/run` | The CI run |
 
-On this machine (15 cores, 47 GB and a 64 GB swap file for the top's LVS) the line bank's rebuild with sixteen routing iterations took 4.5 hours beside the other levels' runs (its route stage 14,328 s on 5 threads, 7,612 s on 4 threads alone), and the tracker's takes about 4 hours alone. The top's eight iterations took 3.2 hours of detailed routing on 5 threads (`runs/top-tree-hold.rst`), about 5 hours in all. The top's sign-off takes about 70 minutes and a partition's about 50. Both trackers on the mended RTL routed side by side on 7 threads each in 5.2 hours (base) and 4.6 hours (prefetch), and each took about 45 minutes of sign-off (`runs/trackers-mended-routed.rst`). The prefetch top has not been routed and is taken to need the base top's times, so `make signoff` runs for about 24 hours. Build output goes to `build/`, which is never committed.
+On this machine (15 cores, 47 GB and a 64 GB swap file for the top's LVS) the line bank's rebuild with sixteen routing iterations took 4.5 hours beside the other levels' runs (its route stage 14,328 s on 5 threads, 7,612 s on 4 threads alone), and the tracker's takes about 4 hours alone. The top's eight iterations took 3.2 hours of detailed routing on 5 threads (`runs/top-tree-hold.rst`), about 5 hours in all. The top's sign-off takes about 70 minutes and a partition's about 50. Both trackers on the mended RTL routed side by side on 7 threads each in 5.2 hours (base) and 4.6 hours (prefetch), and each took about 45 minutes of sign-off (`runs/trackers-mended-routed.rst`). The top's detailed iterations on the mended RTL took about 100 minutes each with the two tops side by side, which filled the 47 GB and swapped, and 137 minutes for the base top's second alone (`runs/tops-final-views.rst`). The prefetch top has not been routed and is taken to need the base top's times, so `make signoff` runs for about 24 hours. Build output goes to `build/`, which is never committed.
 
 ## Layout of the repository
 
